@@ -1,0 +1,176 @@
+==================================
+Hatchettite-BERT chip integration
+==================================
+
+Hatchettite-BERT is delivered as a flat hard block with its lanes and request
+ports on the west edge, the alarms and the ring on the north edge, and the
+core clock, the resets other than rst_ring_n and the scan ports on the south
+edge. Its ports and their timing are specified in *Hatchettite-BERT
+interface*, which also serves as the interface sheet for the mapper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - full layout
+   * - LEF
+     - outline, pins, obstructions, supply pins on M8 and M9
+   * - Liberty
+     - interface timing at SS and FF, written one corner at a time
+   * - netlist and SPEF
+     - final netlist and its extracted parasitics
+   * - SDC
+     - constraints for modes func and shift
+   * - pin order
+     - order of the pins along each edge
+   * - per-lane report
+     - RX capture margins and TX skew of each lane at SS and FF
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Source
+     - Frequency
+     - Remarks
+   * - clk_core
+     - chip clock spine, south edge
+     - 933.12 MHz
+     - six times the 155.52 MHz line reference
+   * - rx_fclk0, rx_fclk1
+     - forwarded by the mapper with each RX lane
+     - 933.12 MHz
+     - same reference, any phase, no delay training
+   * - ring_clk
+     - ring clock of the chip
+     - 125 MHz
+     - asynchronous to the others
+   * - tx_fclk0, tx_fclk1
+     - output, clk_core inverted
+     - 933.12 MHz
+     - routed to the mapper matched with its TX lane
+
+Each forwarded clock must be routed with its own lane, because the lane's
+window is held at the block's pins (170 ps each side of the rising edge on RX,
+70 ps around the falling edge on TX). In shift mode all four input clocks run
+at 100 MHz from the tester. Chains 5, 6 and 7 run on rx_fclk0, rx_fclk1 and
+ring_clk, so the chip must be able to drive those pins in shift mode as well
+as clk_core.
+
+
+Resets
+======
+
+rst_core_n, rst_rx0_n, rst_rx1_n and rst_ring_n are asynchronous and active
+low. They are synchronized inside the block, need no order among themselves,
+and can each be asserted alone. After rst_core_n is released the engines
+initialize their tables for 128 cycles, and requests and RX segments offered
+before they are ready are ignored. The exact edges are given in
+*Hatchettite-BERT interface* (section Resets).
+
+
+Ring chain
+==========
+
+The blocks of one chip form a chain on ring_clk. The master's ring output feeds
+ring_in of the first block, the ring_out of each block feeds ring_in of the
+next, and the last block's ring_out returns to the master. The block's ring
+ports are budgeted at 3.6 ns each way against ring_clk. Between two blocks the
+chip times the path from the Liberty arcs of both, with the ring_clk skew
+between them.
+
+The master must:
+
+* keep at most one access outstanding per block, because a block drops a
+  request that arrives while it is busy.
+* separate frames by at least one cycle with valid low.
+* address block p (p = 0 next to the master's output) with hop count p.
+* find the sender of a response from d = 255 - hop, the number of blocks
+  between the sender and the master's input. On a chain of N blocks the sender
+  is block N - 1 - d.
+* time out an access that gets no response, because a reset, a dropped request
+  or a discarded frame gives none. After a time-out on a write, the word
+  should be read back, since the write may have taken effect.
+* leave idle time for inserted responses when several accesses are
+  outstanding. Each response holds passing frames back by up to 14 cycles (12
+  bytes and an idle cycle on each side). The inserting block's 16-byte hold
+  buffer absorbs them and drains only in input gaps longer than one cycle.
+  With one access outstanding on the whole chain no buffer fills.
+
+The time-out must exceed the slowest answer, which is a busy answer. For a
+chain of N blocks it is bounded as follows, in ring_clk cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - request frame out to block p (12 bytes, 2 cycles and up to 16 of hold
+       buffer per block passed)
+     - 12 + 18p
+   * - handshake into the core and back, allowance
+     - 4
+   * - busy timer (1,024 clk_core cycles of 1.071674 ns) and completion
+     - 140
+   * - insertion wait behind a passing frame
+     - 17
+   * - response frame back (12 bytes, 2 cycles and up to 16 of hold buffer
+       per block passed)
+     - 12 + 18 (N - 1 - p)
+
+The sum is at most 167 + 18N for any p, and a time-out of 200 + 18N ring_clk
+cycles covers every block of the chain.
+
+
+M7 reservation and LEF
+======================
+
+The chip owns one third of the M7 tracks over the block, every third track at
+the 64 nm pitch, for its own buses. The block routes only on the other two
+thirds. The LEF leaves the reserved tracks open and obstructs the block's own
+M7 tracks, so the chip's router sees exactly the reserved third free over the
+block. The block must be placed with its M7 tracks on the chip's M7 track
+grid, mirrored placements included, or the reserved tracks will not line up.
+M1 to M6 are obstructed over the block.
+
+
+Power
+=====
+
+The supply pins VDD and VSS are straps on M8 and M9 across the block, and the
+chip connects its own grid to them. The block's static IR drop must stay within
+2.5% per rail at SS, with its supply at the pins. The chip's drop up to those
+pins adds to it, so the chip's budget must allow for both. Power figures
+include 1.8 mW for each of the 24 macros, which is an estimate.
+
+
+Scan
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Use
+   * - scan_en
+     - 1
+     - 1 in shift mode, 0 in functional operation. It also drives the test
+       enable of every clock gate.
+   * - scan_in
+     - 8
+     - chain inputs
+   * - scan_out
+     - 8
+     - chain outputs
+
+Chains 0 to 4 run on clk_core, chain 5 on rx_fclk0, chain 6 on rx_fclk1 and
+chain 7 on ring_clk, and no chain crosses a domain. The scan flop has only an
+inverting output, so data inverts at every stage. The order and length of each
+chain come with the hand-off. Synchronizer flops are not on any chain.

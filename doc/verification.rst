@@ -1,0 +1,217 @@
+==============================
+Hatchettite-BERT verification
+==============================
+
+The design is verified against *Hatchettite-BERT architecture* and
+*Hatchettite-BERT interface*. A reference model in Python is written from them
+before the RTL, and it produces golden vectors. The self-checking top-level
+testbench is written from the same documents, independently of the RTL, and
+carries its own reference. Unit testbenches cover each unit's hazards at a
+level that the top cannot reach in a short run. The installed ``signoff``
+command then judges the bench, coverage, mutants, gate-level runs and the
+layout. A check that cannot run fails. Every check of the project's own must
+be seen to fail once on a broken copy of its unit or input, made in the build
+folder and never committed, before its passes are trusted.
+
+
+Reference model
+===============
+
+The package ``model/`` uses the Python standard library only. It holds the six
+O.150 sequences with the bit order, state convention and window of the
+specification, the generator (with zero-state substitution, inversion and
+inject), the analyzer (prediction, error count over the valid bytes, sync
+state machine, reseed, saturating counters) and the tables and ring at
+transaction level.
+
+At transaction level the segments of one engine are processed strictly in
+order, and a ring access takes effect between two segments. The model
+therefore does not say which segments in flight a ring access affects. The
+bench and the unit tests check those cases against the outcomes in
+*Hatchettite-BERT interface* (section Where requests meet).
+
+``make model-test`` runs ``model/test_model.py``. It compares the sequences
+with a separate serial LFSR, checks the period 2^n - 1 of PRBS-9, PRBS-11 and
+PRBS-15, checks that the state after c bytes equals the last n bits sent, and
+covers the sync rules, counter saturation and frame round trips.
+
+
+Golden vectors
+==============
+
+``model/gen_cases.py`` writes the vectors into ``tests/cases/``, and
+``tests/cases/README.rst`` gives their columns. ``make cases`` regenerates
+them, and ``make cases-check`` regenerates them into the build folder and fails
+on any difference from the committed files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``patterns.txt``
+     - every polynomial, count, inversion and inject, from all ones, a fixed
+       state and the all-zero state, with the next state and the TX word
+   * - ``sequences.txt``
+     - the first 256 bits of each sequence from all ones
+   * - ``analyzer.txt``
+     - directed scenarios for forwarding distances 1 to 5 across a loss and a
+       reacquire, all-zero and inverted all-ones input, and reseed at 1, 3, 4
+       and 16 bytes, with the expected result of every segment
+   * - ``ring_frames.txt``
+     - request frames and expected responses for read, write, read-and-clear,
+       status and hop counts, for blocks at positions 0 and 2
+
+
+Testbench
+=========
+
+``tb/hatchettite_bert_tb.sv`` instantiates the design once as ``dut`` and
+drives every port. Its reference has a serial LFSR per polynomial, per-channel
+generator and analyzer state, the sync state machine and counters, and a ring
+master that builds frames, collects responses and times out. It reads the
+built POLY_COUNT from the status word and skips polynomials that are not
+built. Verilator 5 builds it (``make bench``), and it runs once for each entry
+of ``bench.plusargs`` in ``design.json`` with ``+period_ns=1.071674`` added.
+A run passes when its last line is ``BENCH PASS``, and all runs together take
+less than 40 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``+test=workload``
+     - full load on both request ports and both RX lanes with 16-byte
+       segments and back-to-back repeats, every TX segment, counters read back
+       at the end. Prints ``FIGURE throughput_gbps`` (goal 238.8 or more) and
+       ``FIGURE tx_latency_cycles`` (goal 5 or less), and gives the activity
+       for power.
+   * - ``+test=patterns``
+     - every built polynomial and count with inversion and inject, bit-exact,
+       and ``patterns.txt`` replayed
+   * - ``+test=forwarding``
+     - same-channel sequences 5,5 and 5,9,5 and 5,9,9,5 and 5,x,x,x,5 across a
+       loss and a reacquire, with counters and alarms, and ``analyzer.txt``
+       replayed
+   * - ``+test=lockup``
+     - all-zero input and inverted all-ones input after a loss never
+       reacquire, and a request right after the table clear sends the
+       all-ones-state pattern
+   * - ``+test=ring``
+     - writes, reads and read-and-clear against traffic on the channel in
+       every cycle and every third cycle, read-and-clear sums, the held write
+       on a busy write port with no replayed bytes, the busy answer, hop
+       counts and cut-short frames
+   * - ``+test=resets``
+     - each reset alone in mid-traffic and at each step of a ring access, a
+       transfer at the first accepted edge and one a cycle earlier, and reset
+       values read back after a core reset
+   * - ``+test=reseed``
+     - loss and reacquire for every built polynomial at 1, 3, 4 and 16 bytes
+   * - ``+test=phases +phase=250``, ``+test=phases +phase=700``
+     - RX lanes at two phases against clk_core
+   * - ``+test=saturation``
+     - counters preset near their limits by ring writes, then saturated
+
+
+Unit tests
+==========
+
+Each script builds its testbenches with Verilator into its own build folder
+and exits non-zero on a failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Covers
+   * - ``tests/unit/run_gen.sh``
+     - PRBS networks and windows against a serial LFSR for every polynomial
+       and count, the generator pipeline at distances 1 to 4, inversion,
+       inject, zero-state substitution, the 5-cycle latency, ring accesses
+       against traffic with the held word, the busy answer, and the SRAM
+       model's result for a read and a write of one word at one edge
+   * - ``tests/unit/run_ana.sh``
+     - ``hb_ana_pipe`` against a sequential reference at distances 1 to 5
+       across a loss and a reacquire, lock-up inputs, ring accesses and
+       read-and-clear against traffic, the held word and the busy answer
+   * - ``tests/unit/run_peri.sh``
+     - the RX FIFO at several phases with overflow and each reset alone, a
+       chain of four ring nodes with hop counts, insertion and a node reset in
+       mid-frame, and the handshake with each side reset at each step
+
+
+Coverage, mutants and gate-level runs
+=====================================
+
+These are judged by ``signoff`` from the bench runs above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bar
+     - From
+   * - mutants
+     - 26 of 30 caught over all modules and 14 of 20 in control logic
+     - the first landing whose bench passes
+   * - coverage
+     - 90% of lines and branches over all runs
+     - RTL freeze
+   * - gate-level
+     - every run passes on the synthesized and the final netlist, from three
+       random starts and from all ones
+     - the first netlist
+
+A surviving mutant is answered with a better test. The gate-level runs use the
+project's own model of the macro and hold scan_en at 0.
+
+
+Project checks
+==============
+
+The following scripts cover targets that ``signoff`` does not measure. None of
+them is built yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - scan shift simulation
+     - a pattern shifted through each of the eight chains of the final netlist
+       comes out after the chain's length, in order, at 10 ns
+   * - four-state simulation (Icarus)
+     - after each reset no control output (the valids, ``ring_out_valid``) is
+       unknown in a short run on the netlist
+   * - per-lane report
+     - every RX capture flop has setup and hold slack, and every TX pin lies
+       within the skew window, for each lane at SS and FF
+   * - utilization
+     - the floorplan is at 48% within a small tolerance
+   * - SLVT share
+     - at most 28% of cells are SLVT
+   * - clock figures
+     - clk_core within 350 ps of insertion and 80 ps of skew, each rx_fclk
+       within 120 ps and 30 ps across its capture flops
+   * - M7 obstructions of the hand-off LEF
+     - every reserved M7 track is free of obstruction across the block, and
+       every other M7 track that the block uses is obstructed
+
+The LEF check reads the hand-off LEF and the block's M7 track grid. It must be
+seen to fail on a LEF that carries the routing obstructions of the reserved
+tracks.
+
+The flow adds its own checks before global placement in CI: no unconstrained
+endpoint, no constraint that matches nothing, no illegal macro and no
+unconnected supply, and a script that holds the placed design to the
+floorplan and scan targets.
+
+
+Estimates
+=========
+
+fakeregfile_128x64 has only a typical Liberty view, timed with a 10% derate,
+and its power is taken as 1.8 mW. Timing through the macro pins, power and IR
+drop rest on these figures and are estimates.
