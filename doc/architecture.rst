@@ -492,6 +492,92 @@ the time has run out. Waiting for the table
 initialization counts toward the 1,024 cycles.
 
 
+Protocol models
+===============
+
+The ordering rules between the pipelines and the ring are model-checked with
+Murphi (rumur). ``make model`` builds and runs both models in
+``model/murphi/``. It fails if rumur is missing, if a model reports an error,
+or if a model runs past 300 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Time (4 threads)
+   * - ``ring_access.m``
+     - one table slot, one access outstanding, access numbers modulo 2
+     - 160
+     - below 1 s
+   * - ``table_pipeline.m``
+     - one bank, two channels, words modulo 4, 0 or 1 error per segment
+     - 3,834,992
+     - about 60 s
+
+``ring_access.m`` covers the exchange between ``hb_ring_access`` and a table
+slot, clocked on clk_core. The arrival of an access, the commit, the slot's
+done or busy answer, the expiry of the timer, the end of the table
+initialization, a core reset and a ring-side abort can each happen at any
+edge. The model checks that every access gets exactly one response (done or
+busy) unless a reset or an abort discards it, that an aborted access gets no
+response, that busy is never given after the access took effect, and that
+slot_valid stays high until slot_done. A liveness property checks that once
+resets and new accesses stop, every access ends and both sides return to idle.
+
+``table_pipeline.m`` follows the generator pipeline (read at G1, forward select
+in G2, last-moment forward from R in G3, write-back from R, W) and the counter
+pipeline (read in A3, select from C, W_c and H_c in A4, last-moment forward
+from C and the add in A5, write-back from C one edge later) cycle by cycle,
+with the SRAM words, the holding registers H_g and H_c and the ring slot. A
+generator word is abstracted as a state that advances by one per segment, and
+a counter word as a sum of errors. Each segment is checked against the serial
+result of its channel (a generator segment ordered at its read edge, a counter
+segment at A5). After the pipeline drains, the word in H or in the SRAM must
+equal the serial result. Every read must return the serial result at a point
+between two segments, and read-and-clear results added to the final count must
+give every error counted. An access that is not answered busy must complete at
+the latest 5 edges after the last segment enters its table.
+
+The models leave out the analyzer table, whose pipeline has the generator's
+shape with one more producer distance, and the sync state machine, counter
+saturation, the status table, the other banks and the second engine. The
+1,024-cycle timer is an expiry that can come at any edge. The tables are run
+one at a time, because together the state count passes 86 million without
+finishing in five minutes. They share only the ring access, which serves one
+access at a time.
+
+Rules fixed by the models
+-------------------------
+
+* A segment killed by a ring write still forwards its fields to the younger
+  segments killed by the same write. Their TX bytes, alarms and other tables
+  would otherwise start from a word that misses the older segment, and the
+  younger one repeats its bytes. The compare is "same channel and the same
+  live state". This is exact because two writes to one table are at least
+  two edges apart.
+* A segment is in flight for a ring read or read-and-clear from its read edge
+  up to and including its write edge, which is the same window as the kill.
+  A read that reads the SRAM at the write edge of a segment of its channel
+  would return the old word, because the read at that edge misses the write.
+* A read-and-clear whose only in-flight segment has passed A5 waits one edge
+  and then reads H_c or the SRAM.
+* H is free for another channel from the edge after its SRAM write, because it
+  stays forwardable through that cycle. A write of the same channel can
+  replace it at any edge. H is written to the SRAM at the first edge at which
+  the bank's write port is free.
+* A read that captures a write-back returns the word of the oldest live
+  segment in flight, which includes that segment.
+* After its done pulse the slot waits for slot_valid to fall before it takes
+  another access, and ``hb_ring_access`` takes its next access no earlier than
+  the edge after it has seen slot_done. If both happen at one edge, slot_valid
+  never falls and the next access hangs without any response.
+* An abort of an access that waits for the table initialization ends it at
+  once. An abort of an access in a slot waits for slot_done and drops the
+  response.
+* A slot commits at an edge only if slot_expired was low before that edge.
+
 Clocks, resets and crossings
 ============================
 
