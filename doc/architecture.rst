@@ -697,9 +697,10 @@ Clock gates (``hb_clock_gate``, an ICG cell with scan_en on its test enable)
 are used only on the wide clk_core data registers. There are none in the
 rx_fclk domains, where a gate level would push the insertion delay past its
 limit, none on the TX output registers and none on the tx_fclk drivers.
-tx_fclkN is clk_core inverted through ``hb_fclk_cell`` (an inverter and a
-delay cell, kit cells instanced), fed from the same clk_core net as the lane's
-TX output registers and never through a multiplexer.
+tx_fclkN is clk_core inverted through ``hb_fclk_cell`` (INVx2, then the hold
+buffer HB3xp67 as the delay cell and BUFx4 as the driver, kit cells instanced),
+fed from the same clk_core net as the lane's TX output registers and never
+through a multiplexer.
 
 
 Modes and scan
@@ -913,7 +914,12 @@ a TX pin minus the tx_fclk arrival at its pin:
 * early side: A >= -(70 - 8) = -62 ps
 
 The lane's registers and ``hb_fclk_cell`` hang on the same clk_core net, and
-the delay cell matches the registers' clock-to-output delay. Common path
+the delay cell matches the registers' clock-to-output delay. A TX pin is
+reached through the register's clock-to-QN, an inverter and the port buffer,
+about 125 ps at SS. An inverter and BUFx4 alone gave about 60 ps, which put the
+lane 23 to 74 ps after tx_fclk and missed the late side by 39 ps in the
+one-lane study, so the HB3xp67 hold buffer (about 55 ps at SS) sits between
+them. Common path
 pessimism removal then credits the whole shared tree. Without that credit, 10%
 of a shared path of up to 350 ps (35 ps) would exceed what is left on the late
 side. Only the unshared cells take OCV, about 14 ps at SS (5% of about 280 ps
