@@ -26,22 +26,60 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.071674, "target_ns": 1.071674},
-    {"port": "rx_fclk0", "period_ns": 1.071674, "target_ns": 1.071674},
-    {"port": "rx_fclk1", "period_ns": 1.071674, "target_ns": 1.071674},
-    {"port": "ring_clk", "period_ns": 8.0, "target_ns": 8.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.071674,
+      "target_ns": 1.071674
+    },
+    {
+      "port": "rx_fclk0",
+      "period_ns": 1.071674,
+      "target_ns": 1.071674
+    },
+    {
+      "port": "rx_fclk1",
+      "period_ns": 1.071674,
+      "target_ns": 1.071674
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_rx0_n", "active": "low", "sync": false},
-    {"port": "rst_rx1_n", "active": "low", "sync": false},
-    {"port": "rst_ring_n", "active": "low", "sync": false}
+    {
+      "port": "rst_rx0_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rx1_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "hatchettite_bert_tb",
-    "files": ["tb/hatchettite_bert_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/hatchettite_bert_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -51,16 +89,30 @@
       "+test=ring",
       "+test=resets",
       "+test=reseed",
-      "+test=phases +phase=250",
-      "+test=phases +phase=700",
+      "+test=phases +phase=0",
+      "+test=phases +phase=360",
+      "+test=phases +phase=720",
       "+test=saturation"
     ]
   },
   "spec": "doc/architecture.rst",
   "model": "model/tables.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/hatchettite_bert.sdc"]},
-  "goal": {"figure": "bench_throughput_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/hatchettite_bert.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -668,6 +668,13 @@ accepts a transfer while the logic behind it is in reset.
    * - rst_rxN_n
      - first segment accepted
      - rx_fclkN edge 3, if the core is ready
+   * - rst_core_n
+     - ring request dropped with no response
+     - last byte sampled before ring_clk edge 2 (ring_clk edge 1 being the
+       first at which ring_clk samples rst_core_n high)
+   * - rst_core_n
+     - ring request taken, performed after the table initialization
+     - last byte sampled at ring_clk edge 2 or later
    * - rst_ring_n
      - node out of reset
      - after ring_clk edge 2
