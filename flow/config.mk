@@ -1,0 +1,92 @@
+export DESIGN_NAME = hatchettite_bert
+export DESIGN_NICKNAME = hatchettite_bert
+export PLATFORM = asap7
+
+HB_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+HB_INPUTS := $(abspath $(HB_FLOW)/..)
+export HB_SCRIPTS = $(HB_FLOW)/scripts
+HB_KIT = $(FLOW_HOME)/platforms/asap7
+HB_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+HB_STAMPS = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
+
+# Writes the values of a stage's own settings to a stamp file, touching it only
+# when they change, so that make restarts from that stage on a real change.
+hb_stamp = $(if $(1),$(shell mkdir -p $(HB_STAMPS) && printf '%s\n' $(2) > $(HB_STAMPS)/$(1).new && \
+  { cmp -s $(HB_STAMPS)/$(1).new $(HB_STAMPS)/$(1) && rm $(HB_STAMPS)/$(1).new || \
+    mv $(HB_STAMPS)/$(1).new $(HB_STAMPS)/$(1); } && echo $(HB_STAMPS)/$(1)))
+
+# whole flow
+export NUM_CORES = 8
+export OR_SEED = 1729
+export SYNTH_REPEATABLE_BUILD = 1
+
+# Repair sees both corners, the macro's typical-only view in each.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ADDITIONAL_LEFS = $(HB_KIT)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(HB_KIT)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# LVT first gives LVT flops and clock buffers, SLVT is only reached by
+# repair on critical paths, which keeps it well under the 28% cap.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# synthesis
+export VERILOG_FILES = $(sort $(wildcard $(HB_INPUTS)/rtl/*.sv))
+export HB_SDC_FILE = $(HB_INPUTS)/constraints/hatchettite_bert.sdc
+export SDC_FILE = $(HB_FLOW)/constraints.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export CORNER = WC
+export ABC_CLOCK_PERIOD_IN_PS = 1071.674
+export ABC_AREA = 0
+
+# The kit's adder map (FAx1, HAxp5) and the early ABC pass both cost the
+# one-cycle loops more than they save in area.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# floorplan
+export HB_UTILIZATION = 48
+export HB_ASPECT = 1.5
+export HB_MACRO_ARRANGEMENT ?= ROW12
+export HB_MACRO_CHANNEL = 2.5
+export IO_CONSTRAINTS = $(HB_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(HB_SCRIPTS)/macros.tcl
+export PDN_TCL = $(HB_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(HB_SCRIPTS)/m7_reserve.tcl
+
+# A margin of four rows and twenty sites keeps the core on both grids.
+export HB_DIE_MARGIN = 1.08
+
+# Scan flops go in before the outline is sized, so the outline, the floorplan
+# repair and the tie split all see them.
+export PRE_FLOORPLAN_TCL = $(HB_SCRIPTS)/floorplan.tcl
+
+# placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# repair buffers join the supply nets before the placed database is written
+export POST_DETAIL_PLACE_TCL = $(HB_SCRIPTS)/supply_connect.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(HB_SCRIPTS)/supply_rc.tcl
+
+# global route
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+$(HB_RESULTS)/1_synth.odb: $(HB_SDC_FILE)
+$(HB_RESULTS)/2_1_floorplan.odb: $(HB_SCRIPTS)/floorplan.tcl $(HB_SCRIPTS)/scan_swap.tcl $(HB_SCRIPTS)/sync_stages.tcl \
+  $(call hb_stamp,floorplan,$(HB_UTILIZATION) $(HB_ASPECT) $(HB_DIE_MARGIN) $(ASAP7_USE_VT))
+$(HB_RESULTS)/2_2_floorplan_macro.odb: \
+  $(call hb_stamp,macro_place,$(HB_MACRO_ARRANGEMENT) $(HB_MACRO_CHANNEL) $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y))
+$(HB_RESULTS)/2_3_floorplan_tapcell.odb: \
+  $(call hb_stamp,tapcell,$(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y))
+$(HB_RESULTS)/2_4_floorplan_pdn.odb: $(HB_SCRIPTS)/m7_reserve.tcl $(HB_SCRIPTS)/supply_connect.tcl
+$(HB_RESULTS)/3_3_place_gp.odb: \
+  $(call hb_stamp,global_place,$(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN))
+$(HB_RESULTS)/3_5_place_dp.odb: $(HB_SCRIPTS)/supply_connect.tcl
