@@ -1,14 +1,16 @@
 BENCH_BUILD ?= build/bench
 BENCH_PROGRAM := $(BENCH_BUILD)/obj/bench
 BENCH_JOBS ?= 4
+BENCH_RTL ?= rtl
 
 # design.json is the one list of files and runs, for this target and for sign-off alike
 BENCH_READ = python3 -c 'import json, sys; design = json.load(open("design.json")); bench = design["bench"]; '
 
 $(BENCH_BUILD)/design.mk: design.json
 	@mkdir -p $(BENCH_BUILD)
-	@$(BENCH_READ)'models = ["rtl/macros/fakeregfile_128x64.sv", "tb/models/asap7_cells.sv"]; \
-	  print("BENCH_SOURCES :=", *dict.fromkeys(design["files"] + models + bench["files"])); \
+	@$(BENCH_READ)'rtl = lambda path: "$(BENCH_RTL)" + path[3:] if path.startswith("rtl/") else path; \
+	  models = ["rtl/macros/fakeregfile_128x64.sv", "tb/models/asap7_cells.sv"]; \
+	  print("BENCH_SOURCES :=", *dict.fromkeys(map(rtl, design["files"] + models + bench["files"]))); \
 	  print("BENCH_INCLUDES :=", *("-I" + path for path in design["inc"] + bench["inc"])); \
 	  print("BENCH_TOP :=", bench["top"]); \
 	  print("BENCH_PERIOD :=", design["clocks"][0]["period_ns"])' > $@.new && mv $@.new $@
