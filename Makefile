@@ -1,6 +1,7 @@
 SIGNOFF_CONFIG := signoff/hatchettite_bert.toml
+SIGNOFF_JOBS ?= 6
 
-.PHONY: all ci lock function function-mutants early check-placed
+.PHONY: all ci ci-function ci-flow lock function function-mutants early
 
 all: place
 
@@ -10,7 +11,17 @@ lock:
 	signoff lock
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 function-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(HB_RESULTS)/$(HB_VARIANT)/3_place.odb --out build/signoff/early
+
+# the two halves share no files, so make -j2 runs them side by side
+ci-function: lock model-test cases-check xcheck function-mutants
+
+ci-flow: place flow-check early
+
+ci: ci-function ci-flow

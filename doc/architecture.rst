@@ -39,8 +39,28 @@ reference. At 16 bytes per cycle each engine carries 119.44 Gb/s, and the block
      - ``lop1_*``
 
 The parameter ``POLY_COUNT`` (4 to 6) sets how many polynomials are built in.
-It stays at 6 until the first synthesis fixes its value, and testbenches never
-override it. The ports, frames and table words as seen from outside are
+It is 4, the value whose synthesis comes nearest the planned 50,000 cells, and
+testbenches never override it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - POLY_COUNT
+     - cells after synthesis (24 macros included)
+     - area (um2, macros included)
+   * - 4
+     - 50,055
+     - 12,837
+   * - 5
+     - 51,745
+     - 13,049
+   * - 6
+     - 54,007
+     - 13,344
+
+Each further polynomial adds about 2,000 cells, fewer than the 3,000 first
+estimated, because the generator and the analyzer share the polynomial select
+and the window multiplexers grow little. The ports, frames and table words as seen from outside are
 specified in *Hatchettite-BERT interface*.
 
 
