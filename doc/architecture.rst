@@ -58,9 +58,8 @@ testbenches never override it.
      - 54,007
      - 13,344
 
-Each further polynomial adds about 2,000 cells, fewer than the 3,000 first
-estimated, because the generator and the analyzer share the polynomial select
-and the window multiplexers grow little. The ports, frames and table words as seen from outside are
+Each further polynomial adds about 1,700 to 2,300 cells, fewer than the 3,000
+first estimated. The ports, frames and table words as seen from outside are
 specified in *Hatchettite-BERT interface*.
 
 
