@@ -23,11 +23,16 @@ check_setup -verbose -unconstrained_endpoints -generated_clocks -no_clock
 set setup_log [utl::teeStringEnd]
 
 # a forwarded clock's own port is a clock source, not a data endpoint
+set port_names {}
+foreach port [get_ports *] {
+  dict set port_names [get_full_name $port] 1
+}
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
-    if { [get_property $source object_type] == "port" } {
-      lappend clock_ports [get_property $source full_name]
+    set source_name [get_full_name $source]
+    if { [dict exists $port_names $source_name] } {
+      lappend clock_ports $source_name
     }
   }
 }

@@ -1,0 +1,59 @@
+Runs
+====
+
+Each run below was made from the commit named, with the flow pinned at 8
+threads (4 for the earlier runs) and OR_SEED 1729. Slack is at SS (WC
+Liberty, 0.63 V, 100 C) with 5% derates, 25 ps setup and 8 ps hold
+uncertainty and ideal clocks before the clock tree. Hold is not timed before
+the tree and the design is not yet routed in detail, so those columns are
+empty. Area is the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - core (um)
+   * - arrangement ROW12, POLY_COUNT 6
+     - fcf9572 (RTL before the A5 response fix)
+     - global route
+     - -68.5
+     - -16,911
+     -
+     - 0
+     -
+     - 138.672 x 207.900
+   * - arrangement ROW6X2, POLY_COUNT 6
+     - fcf9572 (same netlist)
+     - global route
+     - -73.5
+     - -17,340
+     -
+     - 13,663
+     -
+     - 138.672 x 207.900
+   * - place-2 ROW12, POLY_COUNT 4
+     - db3e5bd
+     - detailed placement
+     - -74.19 (TX ports), +62.28 (clk_core)
+     - -17,080.76
+     -
+     -
+     -
+     - 136.836 x 205.200
+
+Records:
+
+* `First synthesis and POLY_COUNT <2026-12-20-first-synthesis.rst>`_
+* `Macro arrangement at global route <2026-12-20-macro-arrangement.rst>`_
+* `One-lane TX timing and rx_fclk estimate <2026-12-20-tx-lane-study.rst>`_
+* `Placement at POLY_COUNT 4 <2026-12-20-place-row12.rst>`_
+
+``layout_place_row12.png`` is the placement density of run place-2 with the
+macros of both engines.

@@ -1,0 +1,79 @@
+# Hatchettite-BERT
+
+Hatchettite-BERT is a channelized SONET/SDH PRBS generator and analyzer. Two identical engines each take one
+segment request and one received segment of up to 16 bytes per clk_core cycle (933.12 MHz), for up to 512
+channels each. They generate and check the ITU-T O.150 sequences PRBS-9, -15, -23 and -31 through transition-matrix
+XOR networks, count bit errors and loss-of-pattern events per channel, and keep every channel's state in 24
+two-port fakeregfile_128x64 SRAMs. RX lanes arrive with their own forwarded clocks and cross into clk_core through
+FIFOs, TX lanes leave with tx_fclk, and setup and counter reads go over a byte-wide register ring. The block is built
+flat in ASAP7 with OpenROAD-flow-scripts and the project's own Tcl and Python hooks.
+
+![placement density with the macros of both engines](runs/layout_place_row12.png)
+
+The picture is the placement of run place-2 (see runs/): engine 0's twelve macros along the north edge, engine 1's
+along the south edge, pins facing west toward the logic and the lanes on the west edge.
+
+## Targets and results
+
+Figures come from commit f3af286 (flow) and db3e5bd (bench and mutants) unless the row says otherwise. Timing
+before the clock tree uses ideal clocks, so latency, skew, hold and the TX window are not measured yet.
+
+| target | limit | measured | from |
+|---|---|---|---|
+| throughput, both engines | 238.8 Gb/s | 238.88 Gb/s | bench workload run |
+| request pins to TX pins | same for every segment, at most 5 cycles | 5 cycles, every segment | bench, every run |
+| cells | about 50,000, POLY_COUNT 4 to 6 | 50,055 at POLY_COUNT 4 | first synthesis, runs/2026-12-20-first-synthesis.rst |
+| outline | about 3:2, west edge long, 48% | core 136.836 x 205.200 um, 48.03% | place-2 |
+| placed setup slack at SS | WNS no worse than -54 ps | clk_core +62.28 ps, rx_fclk +93.8 ps; TX ports -74.19 ps with ideal clocks | place-2, runs/2026-12-20-place-row12.rst |
+| SLVT share | at most 28% of cells | 11.12% | make vt-check on place-2 |
+| clk_core insertion and skew | 350 ps, 80 ps | not measured (no tree yet) | |
+| rx_fclk insertion and skew | 120 ps, 30 ps | 109.2 to 113.5 ps, 4.4 ps (trial tree, POLY_COUNT 6) | runs/2026-12-20-tx-lane-study.rst |
+| TX data-to-clock skew | within 70 ps of tx_fclk's falling edge | -39.3 ps late side with the first fclk cell; the cell has since gained an HB3xp67 delay, not yet measured | runs/2026-12-20-tx-lane-study.rst |
+| static IR drop | 2.5% per rail | not measured | |
+| hold at FF | met | not measured | |
+| function | bench, coverage, mutants | 11 of 11 runs pass; coverage 90% lines and branches passes; mutants pass (47 caught of 52, 2 proved equivalent) | signoff, --only lock,design,bench,coverage,mutants |
+
+## Status
+
+Not signed off. The RTL, the reference model, the testbench and the flow through detailed placement are built and
+checked in CI. Scan chains are not stitched yet (scan inputs are tied low), and there is no clock tree, routing,
+GDS or hand-off view yet, so the full `signoff run` has not been made. Three mutants survive the current bench (the
+analyzer read-address bank compare of one bank, the ring handshake's core-side copy condition, and counter reads
+of idle banks); the last two change no port in simulation.
+
+The design follows the architecture in doc/architecture.rst, with the review findings and their fixes in
+doc/design_review.rst.
+
+## Tools
+
+The project needs the machine's sign-off command `signoff` (only SIGNOFF PASS is signed off), OpenROAD 26Q2 with
+OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform, Yosys 0.69 with read_slang, Verilator 5, Icarus
+Verilog 13, Python 3.11, and rumur for `make model`.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `.ci/run` | the test command: `make -j2 ci` |
+| `make ci` | lock, model tests, golden-vector check, four-state simulation, unit tests, signoff's design, bench and mutants, and beside them the flow through detailed placement with its flow and floorplan checks and `signoff run --early` on the placed database |
+| `make bench`, `make bench-one TEST=ring` | the top-level testbench, as design.json lists its runs |
+| `make unit` | the unit testbenches of the engine, analyzer and periphery |
+| `make model`, `make model-test`, `make cases` | Murphi models of the table ordering, the Python model's tests, the golden vectors |
+| `make place`, `make groute`, `make flow-check` | the flow (ROW12 unless `HB_MACRO_ARRANGEMENT=ROW6X2`), results under build/flow |
+| `make xcheck`, `make vt-check`, `make util-check` | the project's own checks |
+
+A CI run takes about 30 minutes, most of it the flow (global placement alone about 7 minutes at 8 threads).
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file; rtl/macros holds the own two-port SRAM model for simulation |
+| tb/ | the top-level testbench and the kit-cell models for own simulations |
+| tests/ | unit testbenches, the four-state check, golden vectors in tests/cases |
+| model/ | the Python reference model, its tests and the Murphi models |
+| constraints/ | the SDC of both modes |
+| flow/ | ORFS settings and the project's hooks |
+| signoff/ | the sign-off configuration and the locked limits |
+| doc/ | specification, interface, review table, verification plan, integration notes |
+| runs/ | the runs table and the records of runs that decided something |
