@@ -101,7 +101,9 @@ foreach lane {0 1} {
     set_output_delay -clock tx_fclk$lane -clock_fall -min 70 $tx_ports
 
     # each tx pin is checked against the tx_fclk edge made from the same clk_core edge,
-    # so the 70 ps either side of that edge is both the setup and the hold requirement
+    # so the 70 ps either side of that edge is both the setup and the hold requirement.
+    # tx_fclk is clk_core inverted with no divider or mux, which the bench asserts every
+    # cycle (tx_fclk0/1 the inverse of clk_core, one rise per cycle)
     set_multicycle_path -setup 0 -to $tx_ports
     set_multicycle_path -hold -1 -to $tx_ports
 }

@@ -717,7 +717,7 @@ are used only on the wide clk_core data registers. There are none in the
 rx_fclk domains, where a gate level would push the insertion delay past its
 limit, none on the TX output registers and none on the tx_fclk drivers.
 tx_fclkN is clk_core inverted through ``hb_fclk_cell`` (INVx2, then the hold
-buffer HB3xp67 as the delay cell and BUFx4 as the driver, kit cells instanced),
+buffer HB2xp67 as the delay cell and BUFx4 as the driver, kit cells instanced),
 fed from the same clk_core net as the lane's TX output registers and never
 through a multiplexer.
 
@@ -937,8 +937,10 @@ the delay cell matches the registers' clock-to-output delay. A TX pin is
 reached through the register's clock-to-QN, an inverter and the port buffer,
 about 125 ps at SS. An inverter and BUFx4 alone gave about 60 ps, which put the
 lane 23 to 74 ps after tx_fclk and missed the late side by 39 ps in the
-one-lane study, so the HB3xp67 hold buffer (about 55 ps at SS) sits between
-them. Common path
+one-lane study. With HB3xp67 between them the lane moved to 48 ps before
+tx_fclk and missed the early side by 0.9 ps at SS. HB2xp67 centres it: the
+lane's pins lie 22.8 ps before to 23.6 ps after tx_fclk at SS, with 12.2 ps
+of setup and 25.7 ps of hold slack, and 19.8 ps and 48.3 ps at FF. Common path
 pessimism removal then credits the whole shared tree. Without that credit, 10%
 of a shared path of up to 350 ps (35 ps) would exceed what is left on the late
 side. Only the unshared cells take OCV, about 14 ps at SS (5% of about 280 ps

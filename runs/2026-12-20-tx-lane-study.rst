@@ -50,3 +50,52 @@ The rx_fclk trees stay within 120 ps only with SLVT buffers in clusters of
 about 40. The stock LVT clustering gave about 150 ps, so the clock-tree
 settings of each rx_fclk must be set by the project and not left at the
 defaults. The port driving cell adds about 12 ps of the insertion.
+
+Repeat on the POLY_COUNT 4 placement
+------------------------------------
+
+The study was run again on run place-2 (commit f3af286), first with the
+HB3xp67 delay cell and then with the cell swapped to HB2xp67 in a copy of the
+database (``dbInst swapMaster`` on ``u_tx_lane0/1.u_fclk.u_delay``), with the
+same trial tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - HB3xp67, SS
+     - HB2xp67, SS
+     - HB2xp67, FF
+   * - TX0 common-path pessimism credit
+     - 35.1 ps
+     - 35.1 ps
+     - 21.0 ps
+   * - window left, late / early
+     - 25.1 / 42.8 ps
+     - 26.3 / 44.0 ps
+     - 34.2 / 51.6 ps
+   * - 142 pins after the tx_fclk edge
+     - -48.1 to -1.0 ps
+     - -22.8 to +23.6 ps
+     - -5.8 to +16.9 ps
+   * - TX0 setup / hold slack
+     - +35.6 / -0.9 ps
+     - +12.2 / +25.7 ps
+     - +19.8 / +48.3 ps
+   * - rx_fclk0 / rx_fclk1 insertion, capture flops
+     - 112.7 to 120.0 / 115.7 to 121.7 ps
+     - same
+     - 67.9 to 73.5 / 69.9 to 74.6 ps
+   * - RX capture-flop skew
+     - 7.3 / 6.0 ps
+     - same
+     - 5.6 / 4.7 ps
+
+HB3xp67 overshot by 0.9 ps on the early side at SS, and HB2xp67 puts the lane
+in the window at both corners, so ``hb_fclk_cell`` uses HB2xp67.
+
+The trial tree of rx_fclk1 reaches 121.7 ps on this placement, 1.7 ps over
+the 120 ps limit, where the POLY_COUNT 6 placement gave 113.5 ps. The rx_fclk
+trees therefore need their own settings when the clock trees are built (fewer
+levels with larger buffers, or the capture flops' column closer to the pin),
+and this stays open until the per-lane report after the tree.

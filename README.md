@@ -27,8 +27,8 @@ before the clock tree uses ideal clocks, so latency, skew, hold and the TX windo
 | placed setup slack at SS | WNS no worse than -54 ps | clk_core +62.28 ps, rx_fclk +93.8 ps; TX ports -74.19 ps with ideal clocks | place-2, runs/2026-12-20-place-row12.rst |
 | SLVT share | at most 28% of cells | 11.12% | make vt-check on place-2 |
 | clk_core insertion and skew | 350 ps, 80 ps | not measured (no tree yet) | |
-| rx_fclk insertion and skew | 120 ps, 30 ps | 109.2 to 113.5 ps, 4.4 ps (trial tree, POLY_COUNT 6) | runs/2026-12-20-tx-lane-study.rst |
-| TX data-to-clock skew | within 70 ps of tx_fclk's falling edge | -39.3 ps late side with the first fclk cell; the cell has since gained an HB3xp67 delay, not yet measured | runs/2026-12-20-tx-lane-study.rst |
+| rx_fclk insertion and skew | 120 ps, 30 ps | up to 121.7 ps, skew 7.3 ps at SS on a trial tree (113.5 ps at POLY_COUNT 6) | runs/2026-12-20-tx-lane-study.rst |
+| TX data-to-clock skew | within 70 ps of tx_fclk's falling edge | lane 0 pins -22.8 to +23.6 ps at SS (slack +12.2 / +25.7 ps), -5.8 to +16.9 ps at FF, on a trial tree | runs/2026-12-20-tx-lane-study.rst |
 | static IR drop | 2.5% per rail | not measured | |
 | hold at FF | met | not measured | |
 | function | bench, coverage, mutants | 11 of 11 runs pass; coverage 90% lines and branches passes; mutants pass (47 caught of 52, 2 proved equivalent) | signoff, --only lock,design,bench,coverage,mutants |
