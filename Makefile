@@ -19,7 +19,7 @@ function-mutants:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(HB_RESULTS)/$(HB_VARIANT)/3_place.odb --out build/signoff/early
 
-# the two halves share no files, so make -j2 runs them side by side
+# .ci/run runs the two halves side by side
 ci-function: lock model-test cases-check xcheck unit function-mutants
 
 ci-flow: place flow-check early

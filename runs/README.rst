@@ -54,6 +54,7 @@ Records:
 * `Macro arrangement at global route <2026-12-20-macro-arrangement.rst>`_
 * `One-lane TX timing and rx_fclk estimate <2026-12-20-tx-lane-study.rst>`_
 * `Placement at POLY_COUNT 4 <2026-12-20-place-row12.rst>`_
+* `The project's own checks on bad inputs <2026-12-20-check-evidence.rst>`_
 
 ``layout_place_row12.png`` is the placement density of run place-2 with the
 macros of both engines.

@@ -77,8 +77,10 @@ if {!$have_tree} {
     # SLVT buffers in clusters of 40 sinks leave three levels over the 1,300 sinks of each rx
     # lane, where LVT buffers in the default clusters took four levels and about 150 ps at SS
     # the tree builder runs once a session, so clk_core gets the same buffers
-    clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-        -sink_clustering_enable -sink_clustering_size 40
+    set cluster_size [expr {[info exists ::env(HB_STUDY_CLUSTER)] ? $::env(HB_STUDY_CLUSTER) : 40}]
+    set buffers [expr {[info exists ::env(HB_STUDY_BUFFERS)] ? $::env(HB_STUDY_BUFFERS) : {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}}]
+    clock_tree_synthesis -root_buf [lindex $buffers end] -buf_list $buffers \
+        -sink_clustering_enable -sink_clustering_size $cluster_size
     write_db $tree_db
 }
 set ::clock_tree_built 1

@@ -54,7 +54,7 @@ Verilog 13, Python 3.11, and rumur for `make model`.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: `make -j2 ci` |
+| `.ci/run` | the test command: `make ci-function` and `make ci-flow` side by side |
 | `make ci` | lock, model tests, golden-vector check, four-state simulation, unit tests, signoff's design, bench and mutants, and beside them the flow through detailed placement with its flow and floorplan checks and `signoff run --early` on the placed database |
 | `make bench`, `make bench-one TEST=ring` | the top-level testbench, as design.json lists its runs |
 | `make unit` | the unit testbenches of the engine, analyzer and periphery |
