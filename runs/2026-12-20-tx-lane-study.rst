@@ -99,3 +99,12 @@ the 120 ps limit, where the POLY_COUNT 6 placement gave 113.5 ps. The rx_fclk
 trees therefore need their own settings when the clock trees are built (fewer
 levels with larger buffers, or the capture flops' column closer to the pin),
 and this stays open until the per-lane report after the tree.
+
+A third trial on the same database, with clusters of 100 sinks and SLVT
+BUFx12, BUFx16f and BUFx24, made the trees slower (rx_fclk0 117.2 to
+122.0 ps, rx_fclk1 120.7 to 124.2 ps at SS): the larger clusters load each
+buffer more than the saved level gains. A tree balanced over all 1,296 sinks of
+a lane sits at the limit, while the limit applies to the 142 capture flops,
+which lie within 34 um of the pin. The next step is a tree in which the capture
+flops hang near the root and the FIFO entries deeper, with the capture-to-FIFO
+hold paths repaired. The miss stands in signoff/pending as rx_fclk_insertion.

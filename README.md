@@ -27,19 +27,19 @@ before the clock tree uses ideal clocks, so latency, skew, hold and the TX windo
 | placed setup slack at SS | WNS no worse than -54 ps | clk_core +62.28 ps, rx_fclk +93.8 ps; TX ports -74.19 ps with ideal clocks | place-2, runs/2026-12-20-place-row12.rst |
 | SLVT share | at most 28% of cells | 11.12% | make vt-check on place-2 |
 | clk_core insertion and skew | 350 ps, 80 ps | not measured (no tree yet) | |
-| rx_fclk insertion and skew | 120 ps, 30 ps | up to 121.7 ps, skew 7.3 ps at SS on a trial tree (113.5 ps at POLY_COUNT 6) | runs/2026-12-20-tx-lane-study.rst |
+| rx_fclk insertion and skew | 120 ps, 30 ps | up to 121.7 ps, skew 7.3 ps at SS on a trial tree balanced over all 1,296 sinks (113.5 ps at POLY_COUNT 6); open, in signoff/pending | runs/2026-12-20-tx-lane-study.rst |
 | TX data-to-clock skew | within 70 ps of tx_fclk's falling edge | lane 0 pins -22.8 to +23.6 ps at SS (slack +12.2 / +25.7 ps), -5.8 to +16.9 ps at FF, on a trial tree | runs/2026-12-20-tx-lane-study.rst |
 | static IR drop | 2.5% per rail | not measured | |
 | hold at FF | met | not measured | |
-| function | bench, coverage, mutants | 11 of 11 runs pass; coverage 90% lines and branches passes; mutants pass (47 caught of 52, 2 proved equivalent) | signoff, --only lock,design,bench,coverage,mutants |
+| function | bench, coverage, mutants | 11 of 11 runs pass; mutants pass with 2 survivors; coverage of 90% lines and branches passed at commit 2710a43 | signoff --only lock,design,bench,mutants (CI) |
 
 ## Status
 
 Not signed off. The RTL, the reference model, the testbench and the flow through detailed placement are built and
 checked in CI. Scan chains are not stitched yet (scan inputs are tied low), and there is no clock tree, routing,
-GDS or hand-off view yet, so the full `signoff run` has not been made. Three mutants survive the current bench (the
-analyzer read-address bank compare of one bank, the ring handshake's core-side copy condition, and counter reads
-of idle banks); the last two change no port in simulation.
+GDS or hand-off view yet, so the full `signoff run` has not been made. Two mutants survive the current bench (the ring
+handshake's core-side copy condition, and counter reads of idle banks); neither changes a port in simulation, and
+both are listed as weaknesses of the bench. Misses of the project's own targets stand in signoff/pending.
 
 The design follows the architecture in doc/architecture.rst, with the review findings and their fixes in
 doc/design_review.rst.
