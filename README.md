@@ -31,7 +31,7 @@ before the clock tree uses ideal clocks, so latency, skew, hold and the TX windo
 | TX data-to-clock skew | within 70 ps of tx_fclk's falling edge | lane 0 pins -22.8 to +23.6 ps at SS (slack +12.2 / +25.7 ps), -5.8 to +16.9 ps at FF, on a trial tree | runs/2026-12-20-tx-lane-study.rst |
 | static IR drop | 2.5% per rail | not measured | |
 | hold at FF | met | not measured | |
-| function | bench, coverage, mutants | 11 of 11 runs pass; mutants pass with 2 survivors; coverage of 90% lines and branches passed at commit 2710a43 | signoff --only lock,design,bench,mutants (CI) |
+| function | bench, coverage 90% of lines and branches, mutants | 11 of 11 runs pass; lines 98.4%, branches 96.9%; mutants pass with 2 survivors | signoff --only lock,design,bench,mutants (CI) and --only coverage at 5ed2bd0 |
 
 ## Status
 
