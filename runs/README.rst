@@ -39,10 +39,19 @@ empty. Area is the core.
      -
      - 138.672 x 207.900
    * - place-2 ROW12, POLY_COUNT 4
-     - db3e5bd
+     - f3af286
      - detailed placement
      - -74.19 (TX ports), +62.28 (clk_core)
      - -17,080.76
+     -
+     -
+     -
+     - 136.836 x 205.200
+   * - place-3 ROW12, POLY_COUNT 4, CI on a clean clone
+     - 57965f8 (HB2xp67 in the fclk cell)
+     - detailed placement
+     - -68.93 (TX ports), +147.37 (clk_core)
+     - -17,080.11
      -
      -
      -
@@ -58,3 +67,12 @@ Records:
 
 ``layout_place_row12.png`` is the placement density of run place-2 with the
 macros of both engines.
+
+Run place-3 is the CI run of ``.ci/run`` on a clean clone with an empty HOME:
+it passed in 23 minutes 29 seconds (function checks about 11 minutes beside
+the flow's 23). Its worst slack by group at SS was clk_core +147.37 ps,
+rx_fclk0/1 +93.91/+93.56 ps, ring_clk +3,686.76 ps, crossings +238.83 ps, and
+tx_fclk0/1 -68.08/-68.93 ps with ideal clocks. The clk_core figure
+moved by 85 ps from place-2 (+62.28 ps, worst path the ring access's channel
+register to a generator bank write enable) after a one-cell netlist change, so
+the placement-stage margin of clk_core is not yet a stable figure.

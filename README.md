@@ -15,7 +15,8 @@ along the south edge, pins facing west toward the logic and the lanes on the wes
 
 ## Targets and results
 
-Figures come from commit f3af286 (flow) and db3e5bd (bench and mutants) unless the row says otherwise. Timing
+Figures come from commit 57965f8 (CI run place-3 on a clean clone: flow, bench and mutants) unless the row says
+otherwise. Timing
 before the clock tree uses ideal clocks, so latency, skew, hold and the TX window are not measured yet.
 
 | target | limit | measured | from |
@@ -23,8 +24,8 @@ before the clock tree uses ideal clocks, so latency, skew, hold and the TX windo
 | throughput, both engines | 238.8 Gb/s | 238.88 Gb/s | bench workload run |
 | request pins to TX pins | same for every segment, at most 5 cycles | 5 cycles, every segment | bench, every run |
 | cells | about 50,000, POLY_COUNT 4 to 6 | 50,055 at POLY_COUNT 4 | first synthesis, runs/2026-12-20-first-synthesis.rst |
-| outline | about 3:2, west edge long, 48% | core 136.836 x 205.200 um, 48.03% | place-2 |
-| placed setup slack at SS | WNS no worse than -54 ps | clk_core +62.28 ps, rx_fclk +93.8 ps; TX ports -74.19 ps with ideal clocks | place-2, runs/2026-12-20-place-row12.rst |
+| outline | about 3:2, west edge long, 48% | core 136.836 x 205.200 um, 48.03% | place-3 |
+| placed setup slack at SS | WNS no worse than -54 ps | clk_core +147.37 ps (+62.28 ps in place-2), rx_fclk +93.6 ps; TX ports -68.93 ps with ideal clocks, before tx_fclk's latency counts | place-3, runs/README.rst |
 | SLVT share | at most 28% of cells | 11.12% | make vt-check on place-2 |
 | clk_core insertion and skew | 350 ps, 80 ps | not measured (no tree yet) | |
 | rx_fclk insertion and skew | 120 ps, 30 ps | up to 121.7 ps, skew 7.3 ps at SS on a trial tree balanced over all 1,296 sinks (113.5 ps at POLY_COUNT 6); open, in signoff/pending | runs/2026-12-20-tx-lane-study.rst |
@@ -62,7 +63,7 @@ Verilog 13, Python 3.11, and rumur for `make model`.
 | `make place`, `make groute`, `make flow-check` | the flow (ROW12 unless `HB_MACRO_ARRANGEMENT=ROW6X2`), results under build/flow |
 | `make xcheck`, `make vt-check`, `make util-check` | the project's own checks |
 
-A CI run takes about 30 minutes, most of it the flow (global placement alone about 7 minutes at 8 threads).
+A CI run took 23.5 minutes on a clean clone (run place-3), most of it the flow (global placement alone about 7 minutes at 8 threads).
 
 ## Layout of the repository
 
