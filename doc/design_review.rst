@@ -109,7 +109,8 @@ runs are named by their plusargs, and unit tests by the script that runs them.
      - The project has its own two-port model with the LEF's pin names, masked
        writes and a defined result for a read and a write of one word at one
        edge.
-     - bench on RTL and on both netlists, ``tests/unit/run_gen.sh``
+     - bench on RTL, ``tests/unit/run_gen.sh`` (same-edge read and write);
+       the bench on both netlists is planned with the gate-level runs
    * - S1
      - high
      - A ring write to channel X waits in H_g because the bank's write port is
