@@ -57,6 +57,16 @@ empty. Area is the core.
      -
      - 136.836 x 205.200
 
+   * - cts-trial, stock tree step on place-3
+     - 57965f8
+     - clock tree (stopped, ODB-0370)
+     -
+     -
+     -
+     -
+     -
+     - 136.836 x 205.200
+
 Records:
 
 * `First synthesis and POLY_COUNT <2026-12-20-first-synthesis.rst>`_
@@ -64,6 +74,7 @@ Records:
 * `One-lane TX timing and rx_fclk estimate <2026-12-20-tx-lane-study.rst>`_
 * `Placement at POLY_COUNT 4 <2026-12-20-place-row12.rst>`_
 * `The project's own checks on bad inputs <2026-12-20-check-evidence.rst>`_
+* `Stock clock tree on the CI placement <2026-12-20-cts-trial.rst>`_
 
 ``layout_place_row12.png`` is the placement density of run place-2 with the
 macros of both engines.
