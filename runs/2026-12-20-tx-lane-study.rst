@@ -108,3 +108,10 @@ a lane sits at the limit, while the limit applies to the 142 capture flops,
 which lie within 34 um of the pin. The next step is a tree in which the capture
 flops hang near the root and the FIFO entries deeper, with the capture-to-FIFO
 hold paths repaired. The miss stands in signoff/pending as rx_fclk_insertion.
+
+A fourth trial, in a scratch copy of the study script, put the 1,154 other
+sinks of each lane behind one inserted BUFx12 before the tree step. The tree
+builder then made the capture tree deeper, not shallower (capture flops 129.9 to
+146.2 ps, skew up to 15.6 ps, hold at the capture flops -14.1 ps at SS) and left
+the FIFO side 400 ps later. It is not the way forward; a hand-built capture
+branch, with the builder given only the FIFO side, is the next trial.
