@@ -16,8 +16,8 @@ along the south edge, pins facing west toward the logic and the lanes on the wes
 ## Targets and results
 
 Figures come from commit 57965f8 (CI run place-3 on a clean clone: flow, bench and mutants) unless the row says
-otherwise. Timing
-before the clock tree uses ideal clocks, so latency, skew, hold and the TX window are not measured yet.
+otherwise. Timing before the clock tree uses ideal clocks, so latency, skew, hold and the TX window are not measured
+yet.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -36,9 +36,16 @@ before the clock tree uses ideal clocks, so latency, skew, hold and the TX windo
 
 ## Status
 
-Not signed off. The RTL, the reference model, the testbench and the flow through detailed placement are built and
-checked in CI. Scan chains are not stitched yet (scan inputs are tied low), and there is no clock tree, routing,
-GDS or hand-off view yet, so the full `signoff run` has not been made. Two mutants survive the current bench (the ring
+Not signed off.
+
+Closed: the specification and interface, the reference model and golden vectors, the Murphi models of the table
+ordering, the whole RTL at full size (POLY_COUNT 4), the unit and top-level testbenches, the constraints of both
+modes, and the flow through detailed placement with its checks, all run in CI. The second review's cases S1 to S5
+are built and tested (doc/design_review.rst).
+
+Open: scan chain stitching (scan inputs are tied low), the clock trees, routing, fill, GDS, the hand-off views
+(with S6, the LEF's M7 obstructions), the full `signoff run` in both modes, the per-lane report, and RTL freeze.
+The rx_fclk insertion estimate (121.7 ps against 120 ps) stands in signoff/pending. Two mutants survive the current bench (the ring
 handshake's core-side copy condition, and counter reads of idle banks); neither changes a port in simulation, and
 both are listed as weaknesses of the bench. Misses of the project's own targets stand in signoff/pending.
 
