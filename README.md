@@ -70,7 +70,7 @@ Verilog 13, Python 3.11, and rumur for `make model`.
 | `make place`, `make groute`, `make flow-check` | the flow (ROW12 unless `HB_MACRO_ARRANGEMENT=ROW6X2`), results under build/flow |
 | `make xcheck`, `make vt-check`, `make util-check` | the project's own checks |
 
-A CI run took 23.5 minutes on a clean clone (run place-3), most of it the flow (global placement alone about 7 minutes at 8 threads).
+A CI run took 23.5 and 25.8 minutes on two clean clones (commits 57965f8 and 352a951), most of it the flow (global placement alone about 7 minutes at 8 threads).
 
 ## Layout of the repository
 
