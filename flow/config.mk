@@ -73,11 +73,24 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # repair buffers join the supply nets before the placed database is written
 export POST_DETAIL_PLACE_TCL = $(HB_SCRIPTS)/supply_connect.tcl
 
-# final report
-export PRE_FINAL_REPORT_TCL = $(HB_SCRIPTS)/supply_rc.tcl
+# clock tree
+# Scan chains are stitched on the placed database before the tree. The stock
+# repair is skipped, since the port budgets follow the tree, and runs in the
+# finishing script once the constraints are read again.
+export PRE_CTS_TCL = $(HB_SCRIPTS)/cts_setup.tcl
+export POST_CTS_TCL = $(HB_SCRIPTS)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 40 \
+  -buf_list "BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL" -root_buf BUFx12_ASAP7_75t_SL -repair_clock_nets
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 0
 
 # global route
+export PRE_GLOBAL_ROUTE_TCL = $(HB_SCRIPTS)/route_layers.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(HB_SCRIPTS)/supply_rc.tcl
 
 $(HB_RESULTS)/1_synth.odb: $(HB_SDC_FILE)
 $(HB_RESULTS)/2_1_floorplan.odb: $(HB_SCRIPTS)/floorplan.tcl $(HB_SCRIPTS)/scan_swap.tcl $(HB_SCRIPTS)/sync_stages.tcl \
@@ -90,3 +103,7 @@ $(HB_RESULTS)/2_4_floorplan_pdn.odb: $(HB_SCRIPTS)/m7_reserve.tcl $(HB_SCRIPTS)/
 $(HB_RESULTS)/3_3_place_gp.odb: \
   $(call hb_stamp,global_place,$(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN))
 $(HB_RESULTS)/3_5_place_dp.odb: $(HB_SCRIPTS)/supply_connect.tcl
+$(HB_RESULTS)/4_1_cts.odb: $(HB_SCRIPTS)/cts_setup.tcl $(HB_SCRIPTS)/cts_finish.tcl $(HB_SCRIPTS)/scan_stitch.tcl \
+  $(HB_SCRIPTS)/supply_connect.tcl $(HB_SDC_FILE) \
+  $(call hb_stamp,cts,$(CTS_ARGS) $(HOLD_SLACK_MARGIN) $(SETUP_SLACK_MARGIN))
+$(HB_RESULTS)/5_1_grt.odb: $(HB_SCRIPTS)/route_layers.tcl

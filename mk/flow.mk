@@ -18,7 +18,7 @@ hb_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(HB_INPUTS
   WORK_HOME=$(HB_BUILD) FLOW_VARIANT=$(1) HB_MACRO_ARRANGEMENT=$(HB_MACRO_ARRANGEMENT) \
   DONT_USE_CELLS='$(HB_DONT_USE)'
 
-.PHONY: flow-tools flow-inputs synth floorplan place groute flow-check
+.PHONY: flow-tools flow-inputs synth floorplan place cts route finish groute flow-check
 
 flow-tools:
 	@openroad -version | grep -qw '$(HB_OPENROAD_VERSION)' || \
@@ -52,6 +52,15 @@ floorplan: synth
 
 place: floorplan
 	$(call hb_orfs,$(HB_VARIANT)) place
+
+cts: place
+	$(call hb_orfs,$(HB_VARIANT)) cts
+
+route: cts
+	$(call hb_orfs,$(HB_VARIANT)) route
+
+finish: route
+	$(call hb_orfs,$(HB_VARIANT)) finish
 
 groute: place
 	QT_QPA_PLATFORM=offscreen $(call hb_orfs,$(HB_VARIANT)) run OR_ARGS=-gui \

@@ -2,9 +2,9 @@ include = "signoff/hatchettite_bert.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/asap7/hatchettite_bert/row6x2/1_2_yosys.v"
-odb = "build/flow/results/asap7/hatchettite_bert/row6x2/6_final.odb"
-gds = "build/flow/results/asap7/hatchettite_bert/row6x2/6_final.gds"
+synth = "build/flow/results/asap7/hatchettite_bert/row12/1_2_yosys.v"
+odb = "build/flow/results/asap7/hatchettite_bert/row12/6_final.odb"
+gds = "build/flow/results/asap7/hatchettite_bert/row12/6_final.gds"
 
 [[mode]]
 name = "func"

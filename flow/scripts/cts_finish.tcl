@@ -1,0 +1,295 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc center { object } {
+  set box [$object getBBox]
+  list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+}
+
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# a clock net that a clock gate drives, directly or through the tree below it
+proc gated { net } {
+  for { set hops 0 } { $hops < 32 } { incr hops } {
+    if { [llength [$net getBTerms]] } {
+      return 0
+    }
+    set driver [net_driver $net]
+    if { $driver == "NULL" } {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match ICG* $master] } {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+    if { $net == "NULL" } {
+      return 0
+    }
+  }
+  return 0
+}
+
+proc flop_clock_net { inst } {
+  [$inst findITerm CLK] getNet
+}
+
+# rx capture branch
+# Each lane's capture flops hang on a few buffers straight off the clock pin's
+# net, so their insertion does not follow the depth of the FIFO's tree.
+set capture_group 36
+set capture_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+foreach lane {0 1} {
+  set port_net [[$block findBTerm rx_fclk$lane] getNet]
+  set capture {}
+  foreach inst [$block getInsts] {
+    if { [regexp "^u_rx_lane$lane\\.capture_" [$inst getName]] && [[$inst getMaster] getType] eq "CORE" &&
+         [$inst findITerm CLK] != "NULL" } {
+      lappend capture $inst
+    }
+  }
+  set keyed [lsort -integer -index 0 [lmap inst $capture { list [lindex [center $inst] 1] $inst }]]
+  set groups [expr { ([llength $keyed] + $capture_group - 1) / $capture_group }]
+  for { set group 0 } { $group < $groups } { incr group } {
+    set first [expr { $group * [llength $keyed] / $groups }]
+    set last [expr { ($group + 1) * [llength $keyed] / $groups - 1 }]
+    set members [lmap item [lrange $keyed $first $last] { lindex $item 1 }]
+    set x 0
+    set y 0
+    foreach inst $members {
+      lassign [center $inst] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+    set buffer [odb::dbInst_create $block $capture_master rx${lane}_capture_clkbuf_$group]
+    $buffer setLocation [expr { $x / [llength $members] }] [expr { $y / [llength $members] }]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block rx${lane}_capture_clk_$group]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    foreach inst $members {
+      [$inst findITerm CLK] disconnect
+      [$inst findITerm CLK] connect $net
+    }
+  }
+  utl::info FLW 921 "rx_fclk$lane: [llength $capture] capture flops on $groups buffers off the pin."
+}
+
+# clock buffers left without loads go
+set removed 0
+set again 1
+while { $again } {
+  set again 0
+  foreach inst [$block getInsts] {
+    if { ![regexp {^(BUF|CLKBUF|INV|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch] } {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if { $output == "NULL" } {
+      continue
+    }
+    set net [$output getNet]
+    if { $net != "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0) } {
+      continue
+    }
+    if { $net == "NULL" || [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set again 1
+  }
+}
+utl::info FLW 922 "Removed $removed clock buffers left without loads."
+
+# register leaves of clk_core
+set leaves {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver [net_driver $net]
+  if { $driver == "NULL" || ![regexp {^(BUF|CLKBUF)} [[$driver getMaster] getName]] } {
+    continue
+  }
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]] } {
+      incr flops
+    }
+  }
+  if { $flops == 0 || [gated $net] } {
+    continue
+  }
+  lappend leaves [list $net $driver [center $driver]]
+}
+
+# leaves that reach clk_core
+proc reaches { net port } {
+  for { set hops 0 } { $hops < 32 } { incr hops } {
+    foreach bterm [$net getBTerms] {
+      return [expr { [$bterm getName] eq $port }]
+    }
+    set driver [net_driver $net]
+    if { $driver == "NULL" || [$driver findITerm A] == "NULL" } {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+set core_leaves {}
+foreach leaf $leaves {
+  if { [reaches [lindex $leaf 0] clk_core] } {
+    lappend core_leaves $leaf
+  }
+}
+if { ![llength $core_leaves] } {
+  utl::error FLW 923 "No register leaf of clk_core found."
+}
+
+proc nearest_leaf { leaves x y } {
+  set best {}
+  set best_distance {}
+  foreach leaf $leaves {
+    lassign [lindex $leaf 2] leaf_x leaf_y
+    set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+    if { $best_distance eq "" || $distance < $best_distance } {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  list $best $best_distance
+}
+
+# SRAM clock pins
+# Each SRAM gets a buffer at its clock pins, fed two levels above the nearest
+# register leaf, so that the buffer and its long wire stand in for the two
+# buffers below and the SRAM is clocked with the registers without loading
+# their leaf.
+set sram_master [$db findMaster BUFx8_ASAP7_75t_SL]
+set farthest 0
+set srams {}
+foreach entry $::hb_sram_clock_pins {
+  dict lappend srams [lindex $entry 0] [lindex $entry 1]
+}
+set index 0
+dict for {name pins} $srams {
+  set inst [$block findInst $name]
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    set box [[$inst findITerm $pin] getBBox]
+    lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  set x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }]
+  set y [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]
+  lassign [nearest_leaf $core_leaves $x $y] leaf distance
+  set feed [[[lindex $leaf 1] findITerm A] getNet]
+  set upper [net_driver $feed]
+  if { $upper != "NULL" && [$upper findITerm A] != "NULL" } {
+    set feed [[$upper findITerm A] getNet]
+  }
+
+  set buffer [odb::dbInst_create $block $sram_master sram_clkbuf_$index]
+  set core [$block getCoreArea]
+  set box [$inst getBBox]
+  # the buffer sits just outside the macro's edge that holds its pins
+  set buffer_x [expr { $x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - 4 * [$sram_master getWidth] : [$box xMax] + [$sram_master getWidth] }]
+  set buffer_x [expr { min(max($buffer_x, [$core xMin]), [$core xMax] - [$sram_master getWidth]) }]
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block sram_clk_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    [$inst findITerm $pin] connect $net
+  }
+  set farthest [expr { max($farthest, $distance) }]
+  incr index
+}
+utl::info FLW 924 "Hung [llength $::hb_sram_clock_pins] SRAM clock pins on $index buffers fed two levels above\
+  the nearest register leaf, farthest leaf [format %.1f [expr { double($farthest) / $dbu }]] um."
+
+# forwarded clocks
+# Each lane's inverter takes the leaf that clocks most of the lane's TX registers,
+# so tx_fclk and the TX data share the clock path up to that leaf.
+proc launch_flop { net } {
+  for { set hops 0 } { $hops < 16 } { incr hops } {
+    set driver [net_driver $net]
+    if { $driver == "NULL" } {
+      return NULL
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match SDFH* $master] || [string match DFF* $master] } {
+      return $driver
+    }
+    if { [$driver findITerm A] == "NULL" } {
+      return NULL
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return NULL
+}
+foreach lane {0 1} {
+  set counts {}
+  foreach bterm [$block getBTerms] {
+    if { ![regexp "^tx${lane}_" [$bterm getName]] } {
+      continue
+    }
+    set flop [launch_flop [$bterm getNet]]
+    if { $flop == "NULL" } {
+      utl::error FLW 925 "No launch flop found for [$bterm getName]."
+    }
+    set net [flop_clock_net $flop]
+    if { [gated $net] } {
+      continue
+    }
+    dict incr counts [$net getName]
+  }
+  if { ![dict size $counts] } {
+    utl::error FLW 926 "No free-running leaf clocks the TX registers of lane $lane."
+  }
+  set leaf [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
+  # the tree step renames the inverter when it clones it, so it is found from the delay cell
+  set inverter [net_driver [[[$block findInst u_tx_lane$lane.u_fclk.u_delay] findITerm A] getNet]]
+  if { $inverter == "NULL" || ![string match INV* [[$inverter getMaster] getName]] } {
+    utl::error FLW 928 "No inverter drives the delay cell of tx_fclk$lane."
+  }
+  [$inverter findITerm A] disconnect
+  [$inverter findITerm A] connect [$block findNet $leaf]
+  foreach inst [$block getInsts] {
+    if { [regexp "^u_tx_lane$lane\\.u_fclk\\.u_" [$inst getName]] } {
+      $inst setDoNotTouch 1
+    }
+  }
+  utl::info FLW 927 "tx_fclk$lane: inverter on $leaf, which clocks [dict get $counts $leaf]\
+    of [tcl::mathfunc::max 0 {*}[dict values $counts]] TX registers there."
+}
+
+# legalize, then time with the tree and repair
+detailed_placement
+source $::env(HB_SCRIPTS)/supply_connect.tcl
+set ::clock_tree_built 1
+source $::env(HB_SDC_FILE)
+estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+source $::env(HB_SCRIPTS)/supply_connect.tcl
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,31 @@
+SIGNOFF_OUT ?= build/signoff/full
+OWN_CHECKS ?= xcheck scan-sim lane-report clock-report util-check vt-check lef-check
+FINAL_ODB = $(HB_RESULTS)/$(HB_VARIANT)/6_final.odb
+
+.PHONY: signoff own-checks signoff-run
+
+# An own check that fails must stand in signoff/pending under its own name.
+own-checks: finish views
+	@mkdir -p build/signoff
+	@: > build/signoff/own-checks.txt; status=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check ODB=$(FINAL_ODB) > build/signoff/$$check.log 2>&1; then \
+	    result="passed"; \
+	  elif grep -q "^$$check " signoff/pending; then \
+	    result="failed, listed in signoff/pending"; \
+	  else \
+	    result="failed, not listed"; status=1; \
+	  fi; \
+	  echo "$$check $$result" | tee -a build/signoff/own-checks.txt; \
+	done; \
+	exit $$status
+
+signoff-run: finish
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+
+# both halves run whatever the other gives, and either can fail the target
+signoff: finish
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	exit $$status
