@@ -14,7 +14,7 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 function-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(HB_RESULTS)/$(HB_VARIANT)/3_place.odb --out build/signoff/early
