@@ -86,7 +86,7 @@ export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 # global route
-export PRE_GLOBAL_ROUTE_TCL = $(HB_SCRIPTS)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(HB_SCRIPTS)/groute_setup.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # final report
@@ -106,4 +106,4 @@ $(HB_RESULTS)/3_5_place_dp.odb: $(HB_SCRIPTS)/supply_connect.tcl
 $(HB_RESULTS)/4_1_cts.odb: $(HB_SCRIPTS)/cts_setup.tcl $(HB_SCRIPTS)/cts_finish.tcl $(HB_SCRIPTS)/scan_stitch.tcl \
   $(HB_SCRIPTS)/supply_connect.tcl $(HB_SDC_FILE) \
   $(call hb_stamp,cts,$(CTS_ARGS) $(HOLD_SLACK_MARGIN) $(SETUP_SLACK_MARGIN))
-$(HB_RESULTS)/5_1_grt.odb: $(HB_SCRIPTS)/route_layers.tcl
+$(HB_RESULTS)/5_1_grt.odb: $(HB_SCRIPTS)/groute_setup.tcl
