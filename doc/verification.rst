@@ -157,8 +157,7 @@ These are judged by ``signoff`` from the bench runs above.
      - 26 of 30 caught over all modules and 14 of 20 in control logic
      - the first landing whose bench passes
    * - coverage
-     - 90% of lines and branches over all runs (98.4% and 96.9% now, outside
-       CI)
+     - 90% of lines and branches over all runs, in CI
      - RTL freeze
    * - gate-level
      - every run passes on the synthesized and the final netlist, from three
@@ -172,40 +171,43 @@ project's own model of the macro and hold scan_en at 0.
 Project checks
 ==============
 
-The following scripts cover targets that ``signoff`` does not measure. The
-four-state simulation, the utilization and the SLVT share are built and run in
-the column's command; the others are not built yet.
+The following scripts cover targets that ``signoff`` does not measure. Each
+fails on a missing tool or file, a time-out or a line it does not understand,
+and each was seen to fail on a bad input (run record *The project's own checks
+on bad inputs*).
+``make signoff`` runs them all on the final database, and a check that fails
+there must stand in ``signoff/pending`` under its own name.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Passes when
-   * - scan shift simulation (not built)
-     - a pattern shifted through each of the eight chains of the final netlist
-       comes out after the chain's length, in order, at 10 ns
+   * - scan shift simulation (``make scan-sim``)
+     - each of the eight chains of the final netlist, traced from its scan_in
+       through SI and QN to its scan_out, stays in one clock domain and ends on
+       no synchronizer, and zeros, ones and random bits shifted at 10 ns come
+       out after the traced length with the traced inversion, with no X
    * - four-state simulation (Icarus, ``make xcheck``)
      - after the resets no control output (the valids, the forwarded clocks,
        ``ring_out_valid``) and no field qualified by a valid is unknown, in a
        run of 800 clk_core cycles on the RTL from X
-   * - per-lane report (not built)
-     - every RX capture flop has setup and hold slack, and every TX pin lies
-       within the skew window, for each lane at SS and FF
+   * - per-lane report (``make lane-report``)
+     - every RX capture flop has setup and hold slack, and every TX pin has
+       setup and hold slack against its tx_fclk edge, for each lane at SS and
+       at FF, one corner a session
    * - utilization (``make util-check``)
-     - cells and macros over the core lie between 40% and 75% on a placed
-       database (the floorplan check holds the floorplan to 48% within 1 point)
+     - cells and macros over the core lie between 40% and 75% (the floorplan
+       check holds the floorplan to 48% within 1 point)
    * - SLVT share (``make vt-check``)
      - at most 28% of cells are SLVT
-   * - clock figures (not built)
-     - clk_core within 350 ps of insertion and 80 ps of skew, each rx_fclk
-       within 120 ps and 30 ps across its capture flops
-   * - M7 obstructions of the hand-off LEF (not built)
-     - every reserved M7 track is free of obstruction across the block, and
-       every other M7 track that the block uses is obstructed
-
-The LEF check reads the hand-off LEF and the block's M7 track grid. It must be
-seen to fail on a LEF that carries the routing obstructions of the reserved
-tracks.
+   * - clock figures (``make clock-report``)
+     - clk_core within 350 ps of insertion and 80 ps of skew over its
+       registers and SRAM clock pins, each rx_fclk within 120 ps and 30 ps
+       across its capture flops, at SS
+   * - M7 obstructions of the hand-off LEF (``make lef-check``)
+     - size and pins match the database, every reserved M7 track is free of
+       obstruction across the block, and every other M7 track is obstructed
 
 The flow adds its own checks before global placement in CI: no unconstrained
 endpoint, no constraint that matches nothing, no illegal macro and no

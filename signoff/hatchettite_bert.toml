@@ -1,5 +1,6 @@
 include = "signoff/hatchettite_bert.limits.toml"
 design = "design.json"
+patience = 2
 
 [files]
 synth = "build/flow/results/asap7/hatchettite_bert/row12/1_2_yosys.v"
@@ -40,6 +41,10 @@ output_ns = [0.0, 3.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+[[timing.offset]]
+name = ["u_rx_lane*.capture_*"]
+reason = "each lane's capture flops hang on four buffers straight off the rx_fclk pin, so that their insertion stays within the 120 ps of the RX window, while the FIFO entries behind them sit deeper in the lane's tree"
 
 # crossings
 [[crossing]]

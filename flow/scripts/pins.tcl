@@ -116,11 +116,20 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set columns [dict get {ROW12 12 ROW6X2 6} $::env(HB_MACRO_ARRANGEMENT)]
 set macro_west [expr { double([$core xMax]) / $dbu - $columns * ($macro_width + $::env(HB_MACRO_CHANNEL)) }]
-set clock_x [expr { min($middle_x, $macro_west - 5.0) }]
 set south [concat [port_bits scan_out] [port_bits scan_in] [port_bits scan_en] $gap \
   [port_bits rst_rx1_n] [port_bits rst_rx0_n] [port_bits rst_core_n] $gap $gap]
-set span [expr { $pitch * [llength $south] }]
-place_edge $south M5 south [expr { $clock_x - $span }] [expr { $clock_x - $pitch }]
+
+# With ROW12 the macros leave only the south-west corner of the edge. The group
+# is packed at 0.16 um between the first two pairs of M5 straps (core x + 0.3
+# and + 5.7, pdn.tcl), and clk_core sits between the second pair and the first
+# macro's pin channel. A pin at the die's corner had no access point for the
+# detailed router (DRT-0255).
+set core_x0 [expr { double([$core xMin]) / $dbu }]
+set clock_x [expr { $core_x0 + 6.2 }]
+if { $clock_x > $macro_west - 0.3 || $clock_x > $middle_x } {
+  utl::error FLW 912 "No room for clk_core at $clock_x um west of the macros at $macro_west um."
+}
+place_edge $south M5 south [expr { $core_x0 + 0.75 }] [expr { $core_x0 + 0.75 + 0.16 * ([llength $south] - 1) }]
 place_edge clk_core M5 south $clock_x $clock_x
 
 set unplaced {}
