@@ -286,6 +286,13 @@ set ::clock_tree_built 1
 source $::env(HB_SDC_FILE)
 estimate_parasitics -placement
 repair_clock_nets
+
+# With both corners loaded, tx_fclk takes the slow corner's latency at the fast
+# one too, which showed every TX pin 175 ps short for setup and hold at once.
+# The flow leaves the TX ports out of its repairs, and they are timed one
+# corner a session by the lane report and at sign-off.
+set_false_path -to [get_ports {tx0_* tx1_*}]
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

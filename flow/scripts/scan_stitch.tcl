@@ -127,16 +127,13 @@ foreach net [dict keys $tie_cells] {
   }
 }
 
-# Each chain enters and leaves through a port buffer placed at its pin; the
-# placer legalizes them with the rest.
+# Each chain enters and leaves through a port buffer beside its end flop, so no
+# flop drives the wire to the pin; the placer legalizes them with the rest.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
-proc port_buffer { block master name port } {
+proc end_buffer { block master name flop } {
   set inst [odb::dbInst_create $block $master $name]
-  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-  set core [$block getCoreArea]
-  set x [expr { min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth]) }]
-  set y [expr { min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight]) }]
-  $inst setLocation $x $y
+  set box [$flop getBBox]
+  $inst setLocation [$box xMax] [$box yMin]
   $inst setPlacementStatus PLACED
   return $inst
 }
@@ -147,7 +144,7 @@ for { set chain 0 } { $chain < [llength $chains] } { incr chain } {
   set in_port "scan_in\[$chain\]"
   set out_port "scan_out\[$chain\]"
 
-  set in_buffer [port_buffer $block $buffer_master scan_in_buffer_$chain $in_port]
+  set in_buffer [end_buffer $block $buffer_master scan_in_buffer_$chain [lindex $flops 0]]
   [$in_buffer findITerm A] connect [[$block findBTerm $in_port] getNet]
   set previous [odb::dbNet_create $block scan_in_$chain]
   [$in_buffer findITerm Y] connect $previous
@@ -161,7 +158,7 @@ for { set chain 0 } { $chain < [llength $chains] } { incr chain } {
     }
   }
 
-  set out_buffer [port_buffer $block $buffer_master scan_out_buffer_$chain $out_port]
+  set out_buffer [end_buffer $block $buffer_master scan_out_buffer_$chain [lindex $flops end]]
   [$out_buffer findITerm A] connect $previous
   [$out_buffer findITerm Y] connect [[$block findBTerm $out_port] getNet]
 
