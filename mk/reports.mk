@@ -1,0 +1,42 @@
+REPORTS_BUILD ?= build/reports
+REPORTS_TIME_LIMIT ?= 1800
+REPORTS_THREADS ?= 4
+REPORT_STAGES = 6_final 5_2_route 5_1_grt 4_1_cts
+REPORT_ODB ?= $(firstword $(wildcard $(foreach stage,$(REPORT_STAGES),$(HB_RESULTS)/$(HB_VARIANT)/$(stage).odb)))
+
+.PHONY: lane-report clock-report
+
+# Runs a report script on $(REPORT_ODB) in one session per corner, both corners
+# even when the first fails. Every line of a log must be an OpenROAD note or
+# match the script's own pattern, and the last one must say that it passed.
+reports-openroad = \
+	test -n "$(REPORT_ODB)" || \
+	  { echo "$(1) report: no clock-tree or routed database in $(HB_RESULTS)/$(HB_VARIANT), give REPORT_ODB"; exit 1; }; \
+	test -r "$(REPORT_ODB)" || { echo "$(1) report: cannot read REPORT_ODB=$(REPORT_ODB)"; exit 1; }; \
+	test -d "$(FLOW_HOME)/platforms/asap7" || { echo "$(1) report: FLOW_HOME has no asap7 platform"; exit 1; }; \
+	command -v openroad > /dev/null || { echo "$(1) report: openroad is not installed"; exit 1; }; \
+	mkdir -p $(REPORTS_BUILD); \
+	status=0; \
+	for corner in ss ff; do \
+	  log=$(REPORTS_BUILD)/$(1)_$$corner.log; \
+	  HB_REPORT_CORNER=$$corner HB_REPORT_DB=$(REPORT_ODB) HB_REPORT_DIR=$(REPORTS_BUILD) \
+	    timeout $(REPORTS_TIME_LIMIT) openroad -exit -no_init -no_splash -threads $(REPORTS_THREADS) $(2) \
+	    > $$log 2>&1; \
+	  result=$$?; \
+	  grep -v '^\[INFO ' $$log; \
+	  if [ $$result -eq 124 ]; then echo "$(1) report: ran past $(REPORTS_TIME_LIMIT) s at $$corner"; status=1; continue; fi; \
+	  unknown=$$(grep -v -E -e '^\[INFO ' -e '$(3)' $$log | head -n 1); \
+	  if [ -n "$$unknown" ]; then echo "$(1) report: unexpected line: $$unknown"; status=1; continue; fi; \
+	  [ $$result -eq 0 ] && tail -n 1 $$log | grep -qx '$(1) report passed' || \
+	    { echo "$(1) report: failed at $$corner, see $$log"; status=1; }; \
+	done; \
+	exit $$status
+
+report-header = ^(corner|database|parasitics) +[^ ]
+report-value = +-?[0-9]+(\.[0-9])? +(ps +)?
+
+lane-report:
+	@$(call reports-openroad,lane,flow/scripts/lane_report.tcl,$(report-header)|^(rx|tx)[01] [a-z ]+$(report-value)(>= 0|= [0-9]+|info)(  missed)?$$|^lane report (passed|failed))
+
+clock-report:
+	@$(call reports-openroad,clock,flow/scripts/clock_report.tcl,$(report-header)|^(clk_core|rx_fclk[01]|ring_clk) [a-z ]+$(report-value)(<= [0-9]+|info)(  missed)?$$|^clock report (passed|failed))
