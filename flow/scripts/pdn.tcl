@@ -12,7 +12,8 @@ set m7_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M7]] getGridX
 set m7_pitch [expr { double([lindex $m7_tracks 1] - [lindex $m7_tracks 0]) / $dbu }]
 set m7_width 0.032
 set core_x0 [expr { double([[$block getCoreArea] xMin]) / $dbu }]
-set m7_offset [expr { double([lindex $m7_tracks 0]) / $dbu + $m7_pitch - $m7_width / 2 - $core_x0 }]
+# pdngen takes the offset to the strap's centre line
+set m7_offset [expr { double([lindex $m7_tracks 0]) / $dbu + $m7_pitch - $core_x0 }]
 while { $m7_offset < 0 } {
   set m7_offset [expr { $m7_offset + 3 * $m7_pitch }]
 }
