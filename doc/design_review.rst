@@ -163,4 +163,6 @@ runs are named by their plusargs, and unit tests by the script that runs them.
      - The LEF shows the reserved third open and obstructs the block's own M7
        tracks. The routing obstructions are used only while the block is
        routed.
-     - hand-off LEF check of the M7 obstructions (planned)
+     - ``make views-lef-check``: passes on a floorplan with the M7 straps
+       centred on their tracks; the first full pass, with the straps 16 nm off,
+       fails it on 60 of 724 reserved tracks

@@ -64,6 +64,27 @@ when it cannot run: a missing tool, file or report line, or a time-out.
      - 13, 1 and 7 deliberate RTL breaks (wrong tap, forwarding removed, A4
        select dropped, binary FIFO pointers, no hop decrement and others)
      - each caught by the check named in its log
+   * - ``make scan-sim``
+     - stitched netlist with the first SI pins of chains 0 and 5 swapped; chain
+       5 cut; SE of one flop tied low
+     - ``chain 0 (clk_core) crosses into rx_fclk0``; ``chain 5 is broken
+       after ...``; ``SCAN FAIL chain 3 ... expected 0, got x``
+   * - ``make lane-report``
+     - global-routed database with one rx0 capture clock buffer swapped to
+       HB1xp67; one capture flop's D pin disconnected; a SPEF with a syntax
+       error
+     - ``rx0 capture hold slack -156.5 ps >= 0 missed``; ``rx0 has 142 ports
+       and 141 timed max endpoints``; ``unexpected line: [ERROR STA-1670]``
+   * - ``make clock-report``
+     - the same swapped buffer; one SRAM wclk disconnected
+     - ``rx_fclk0 capture insertion latest 306.7 ps <= 120 missed``; ``no
+       clock arrival at ...u_macro/wclk``
+   * - ``make views-lef-check``
+     - a small known-good block with a reserved track obstructed, an own
+       track left open, M7 as one rectangle, the outline one pitch wider and
+       a pin removed; the raw write_abstract_lef output of the block
+     - each fails with its own line; the raw abstract gives ``724 of 724
+       reserved M7 tracks are blocked``
 
 Not yet seen to fail: the branch of ``vt-check`` for a cell whose name shows no
 threshold flavour, since no such cell exists in the kit.

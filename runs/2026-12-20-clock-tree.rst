@@ -1,7 +1,7 @@
 Scan chains and clock trees
 ===========================
 
-Run cts-1 took the placement of commit 703280e (POLY_COUNT 4, ROW12, 8
+Run cts-1 took the placement of commit c49f286 (POLY_COUNT 4, ROW12, 8
 threads, OR_SEED 1729) through ``flow/scripts/cts_setup.tcl``, the tree
 builder and ``flow/scripts/cts_finish.tcl``. Figures below are at SS with
 placement parasitics, clock wires estimated on M5, one corner loaded

@@ -4,9 +4,11 @@ Runs
 Each run below was made from the commit named, with the flow pinned at 8
 threads (4 for the earlier runs) and OR_SEED 1729. Slack is at SS (WC
 Liberty, 0.63 V, 100 C) with 5% derates, 25 ps setup and 8 ps hold
-uncertainty and ideal clocks before the clock tree. Hold is not timed before
-the tree and the design is not yet routed in detail, so those columns are
-empty. Area is the core.
+uncertainty, ideal clocks before the clock tree and propagated ones after it.
+Hold is not timed before the tree, and no run has yet finished detailed
+routing. A figure marked "flow" is the flow's own report, with both corners
+loaded and the TX ports left out; lane figures come from ``make lane-report``,
+one corner a session. Area is the core.
 
 .. list-table::
    :header-rows: 1
@@ -66,6 +68,24 @@ empty. Area is the core.
      -
      -
      - 136.836 x 205.200
+   * - cts-1, tree and global route in the working build
+     - e340215 with the hook fixes of 0e7e8e4 and 7588a70
+     - global route (stopped in its repair, DPL-0036, then GRT-0116)
+     - +12.54 (flow, TX out); clk_core 403.7 ps insertion at SS
+     -
+     - +2.96 (flow)
+     - 30
+     -
+     - 136.836 x 205.200
+   * - release-1, clean clone
+     - 8cd5f68 with the hook fixes of 0e7e8e4
+     - detailed route iteration 1 (stopped, not converging)
+     - TX -7.7 at SS, RX +159.9, flow +1.23 at the tree
+     -
+     - +25.8 (TX at SS), +1.89 (flow)
+     - 0
+     - 17,695 after iteration 0
+     - 136.836 x 205.200
 
 Records:
 
@@ -75,9 +95,15 @@ Records:
 * `Placement at POLY_COUNT 4 <2026-12-20-place-row12.rst>`_
 * `The project's own checks on bad inputs <2026-12-20-check-evidence.rst>`_
 * `Stock clock tree on the CI placement <2026-12-20-cts-trial.rst>`_
+* `Scan chains and clock trees <2026-12-20-clock-tree.rst>`_
+* `First full pass, release-1 <2026-12-21-release-1.rst>`_
 
 ``layout_place_row12.png`` is the placement density of run place-2 with the
-macros of both engines.
+macros of both engines, ``layout_grt_row12.png`` the global-routed block of run
+release-1.
+
+Since release-1 the RTL is frozen: it is the RTL of commit c49f286, which no
+report, review finding or failing test of the full pass asked to change.
 
 Run place-3 is the CI run of ``.ci/run`` on a clean clone with an empty HOME:
 it passed in 23 minutes 29 seconds (function checks about 11 minutes beside

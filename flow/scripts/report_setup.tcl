@@ -1,0 +1,72 @@
+proc stop {reason} {
+    set line "$::report_name report failed: $reason"
+    if {[info exists ::report]} {
+        puts $::report $line
+        close $::report
+    }
+    puts $line
+    exit 1
+}
+
+foreach variable {HB_REPORT_CORNER HB_REPORT_DB HB_REPORT_DIR FLOW_HOME} {
+    if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+        stop "$variable is not set"
+    }
+}
+set corner [string toupper $::env(HB_REPORT_CORNER)]
+if {$corner ni {SS FF}} {
+    stop "HB_REPORT_CORNER is SS or FF, not $::env(HB_REPORT_CORNER)"
+}
+set database $::env(HB_REPORT_DB)
+if {![file readable $database]} {
+    stop "cannot read $database"
+}
+set out $::env(HB_REPORT_DIR)
+file mkdir $out
+
+# one corner per session, because a generated clock's latency would mix corners
+set kit $::env(FLOW_HOME)/platforms/asap7
+suppress_message STA 1212
+foreach vt {LVT RVT SLVT} {
+    foreach pattern {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                     SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+        read_liberty $kit/lib/NLDM/asap7sc7p5t_[format $pattern $vt $corner]
+    }
+}
+read_liberty $kit/lib/NLDM/fakeregfile_128x64.lib
+read_db $database
+
+# every cell needs a timing model
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+    stop "$database holds no block"
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+        continue
+    }
+    if {[sta::find_liberty_cell [$master getName]] eq "NULL"} {
+        stop "[$inst getName] is a [$master getName], which no Liberty file read here describes"
+    }
+}
+
+# parasitics
+source $kit/setRC.tcl
+set spef [file rootname $database].spef
+if {[file exists $spef]} {
+    read_spef $spef
+    set parasitics "read from [file tail $spef]"
+} elseif {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+    set parasitics "estimated from global routes, no [file tail $spef] found"
+} else {
+    # clock nets are routed on M5 and above
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set parasitics "estimated from placement, no [file tail $spef] and no global routes found"
+}
+
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+source [file dirname [info script]]/../../constraints/hatchettite_bert.sdc

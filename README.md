@@ -8,50 +8,66 @@ two-port fakeregfile_128x64 SRAMs. RX lanes arrive with their own forwarded cloc
 FIFOs, TX lanes leave with tx_fclk, and setup and counter reads go over a byte-wide register ring. The block is built
 flat in ASAP7 with OpenROAD-flow-scripts and the project's own Tcl and Python hooks.
 
-![placement density with the macros of both engines](runs/layout_place_row12.png)
+![placement density after global route](runs/layout_grt_row12.png)
 
-The picture is the placement of run place-2 (see runs/): engine 0's twelve macros along the north edge, engine 1's
-along the south edge, pins facing west toward the logic and the lanes on the west edge.
+The picture is the placement density of run release-1 after the clock tree and global route (see runs/): engine 0's
+twelve macros along the north edge, engine 1's along the south edge, pins facing west toward the logic and the lanes
+on the west edge. The logic crowds into the west two thirds of the band between the macro rows, which is why
+detailed routing did not converge.
 
 ## Targets and results
 
-Figures come from commit 57965f8 (CI run place-3 on a clean clone: flow, bench and mutants) unless the row says
-otherwise. Timing before the clock tree uses ideal clocks, so latency, skew, hold and the TX window are not measured
-yet.
+Figures come from run release-1 (`make finish` on a clean clone of commit 8cd5f68, with the two tree-step hooks of
+0e7e8e4, in the run record *First full pass, release-1*) at global route, unless the row says otherwise. The run did not finish
+detailed routing, so these are not sign-off figures: timing uses parasitics from the global routes, at SS (FF where
+named) with 5% derates and 25/8 ps uncertainty, one corner a session, from `make lane-report` and `make clock-report`.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| throughput, both engines | 238.8 Gb/s | 238.88 Gb/s | bench workload run |
-| request pins to TX pins | same for every segment, at most 5 cycles | 5 cycles, every segment | bench, every run |
-| cells | about 50,000, POLY_COUNT 4 to 6 | 50,055 at POLY_COUNT 4 | first synthesis, runs/2026-12-20-first-synthesis.rst |
-| outline | about 3:2, west edge long, 48% | core 136.836 x 205.200 um, 48.03% | place-3 |
-| placed setup slack at SS | WNS no worse than -54 ps | clk_core +147.37 ps (+62.28 ps in place-2), rx_fclk +93.6 ps; TX ports -68.93 ps with ideal clocks, before tx_fclk's latency counts | place-3, runs/README.rst |
-| SLVT share | at most 28% of cells | 11.12% | make vt-check on place-2 |
-| clk_core insertion and skew | 350 ps, 80 ps | not measured (no tree yet) | |
-| rx_fclk insertion and skew | 120 ps, 30 ps | up to 121.7 ps, skew 7.3 ps at SS on a trial tree balanced over all 1,296 sinks (113.5 ps at POLY_COUNT 6); open, in signoff/pending | runs/2026-12-20-tx-lane-study.rst |
-| TX data-to-clock skew | within 70 ps of tx_fclk's falling edge | lane 0 pins -22.8 to +23.6 ps at SS (slack +12.2 / +25.7 ps), -5.8 to +16.9 ps at FF, on a trial tree | runs/2026-12-20-tx-lane-study.rst |
-| static IR drop | 2.5% per rail | not measured | |
-| hold at FF | met | not measured | |
-| function | bench, coverage 90% of lines and branches, mutants | 11 of 11 runs pass; lines 98.4%, branches 96.9%; mutants pass with 2 survivors | signoff --only lock,design,bench,mutants (CI) and --only coverage at 5ed2bd0 |
+| throughput, both engines | 238.8 Gb/s | 238.88 Gb/s | signoff bench at 968cb2d |
+| request pins to TX pins | same for every segment, at most 5 cycles | 5 cycles, every segment | signoff bench at 968cb2d |
+| cells | about 50,000, POLY_COUNT 4 to 6 | 50,055 at synthesis (24 macros included); 57,546 standard cells after the tree and global route, 7,529 of them hold buffers | release-1 |
+| outline | about 3:2, west edge long, 48% | core 136.836 x 205.200 um, die 138.996 x 207.360 um; 50.37% after global route | release-1, `make util-check` |
+| SLVT share | at most 28% of cells | 12.39% | release-1, `make vt-check` |
+| clk_core insertion and skew | 350 ps, 80 ps at SS | 253.3 to 381.2 ps, skew 90.3 ps (missed) | release-1 |
+| rx_fclk insertion and skew over the capture flops | 120 ps, 30 ps at SS | 77.7 / 79.8 ps, skew 4.5 / 4.8 ps | release-1 |
+| RX capture margins | setup and hold slack at SS and FF | setup +159.9 / +160.9 ps, hold +97.9 / +96.3 ps at SS; +153.3 / +153.4 and +123.1 / +122.2 ps at FF | release-1 |
+| TX data-to-clock skew | within 70 ps of tx_fclk's falling edge | pins -17.4 to +39.1 ps (tx0), -23.2 to +37.5 ps (tx1) at SS, setup slack -7.7 / -7.0 ps (missed), hold +32.3 / +25.8 ps; at FF setup +11.0 / +13.8 ps, hold +50.2 / +45.9 ps | release-1 |
+| hold at FF | met | flow's own report +1.89 ps after the tree (both corners, TX out) | release-1 |
+| scan | eight chains by clock domain, none ending on a synchronizer | 821 to 1,282 flops, all eight pass `make scan-sim` on the global-routed netlist | release-1 |
+| detailed routing | no violation | not converged, 17,695 violations after iteration 0 | release-1 |
+| M7 reservation in the LEF | reserved third open, own tracks obstructed | `make views-lef-check` passes on a floorplan at e286ec0; release-1's straps block 60 of 724 reserved tracks | run record *First full pass, release-1* |
+| static IR drop | 2.5% per rail | not measured (no routed database) | |
+| function | bench, coverage 90% of lines and branches, mutants | 11 of 11 runs pass; lines 98.4%, branches 96.9%; mutants 100% and 90% in control logic, 2 survivors | signoff --only lock,design,bench,coverage,mutants at 968cb2d |
 
 ## Status
 
-Not signed off.
+Not signed off. The first full pass reached detailed routing, which did not converge, so there is no routed
+database, GDS or SPEF yet, and `signoff run` has judged only the function checks (all passing) and the early
+checks of the global-routed database. The full run of every check in both modes waits for a routed database.
+
+RTL freeze is declared: the RTL is that of commit c49f286, and no report, review finding or failing test of the full
+pass asked to change it. From here an RTL change needs such a reason. Coverage (90% of lines and branches) runs in CI.
 
 Closed: the specification and interface, the reference model and golden vectors, the Murphi models of the table
 ordering, the whole RTL at full size (POLY_COUNT 4), the unit and top-level testbenches, the constraints of both
-modes, and the flow through detailed placement with its checks, all run in CI. The second review's cases S1 to S5
-are built and tested (doc/design_review.rst).
+modes, the flow through global route with scan chains stitched by clock domain and the clock trees, the scripts of
+the hand-off views (`make views`), and the project's own checks (scan shift simulation, four-state simulation,
+per-lane report, clock figures, utilization, SLVT share, LEF check), each seen to fail on a bad input. The second review's cases S1 to S5 are built and tested
+(doc/design_review.rst).
 
-Open: scan chain stitching (scan inputs are tied low), the clock trees, routing, fill, GDS, the hand-off views
-(with S6, the LEF's M7 obstructions), the full `signoff run` in both modes, the per-lane report, and RTL freeze.
-The rx_fclk insertion estimate (121.7 ps against 120 ps) stands in signoff/pending. Two mutants survive the current bench (the ring
-handshake's core-side copy condition, and counter reads of idle banks); neither changes a port in simulation, and
-both are listed as weaknesses of the bench. Misses of the project's own targets stand in signoff/pending.
+Open, each in signoff/pending with its figure:
+- detailed routing (not converged in release-1), and with it fill, the GDS, the SPEF, the hand-off GDS and Liberty
+  from extracted parasitics, and the full `signoff run` in both modes (`route`);
+- clk_core insertion and skew at SS, 381.2 ps and 90.3 ps against 350 ps and 80 ps (`clock-report`);
+- TX setup at SS, -7.7 ps and -7.0 ps, to be mended by an ECO on the routed database (`lane-report`);
+- the M7 straps of release-1, 16 nm off their tracks; fixed in the grid script and not yet routed (`views-lef-check`);
+- `make signoff` from a clean checkout has not yet run to its end, so its run time is not known.
 
-The design follows the architecture in doc/architecture.rst, with the review findings and their fixes in
-doc/design_review.rst.
+Two mutants survive the bench (the ring handshake's core-side copy condition, and counter reads of idle banks);
+neither changes a port in simulation, and both are listed as weaknesses of the bench.
 
+## Tools
 ## Tools
 
 The project needs the machine's sign-off command `signoff` (only SIGNOFF PASS is signed off), OpenROAD 26Q2 with
@@ -63,14 +79,18 @@ Verilog 13, Python 3.11, and rumur for `make model`.
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: `make ci-function` and `make ci-flow` side by side |
-| `make ci` | lock, model tests, golden-vector check, four-state simulation, unit tests, signoff's design, bench and mutants, and beside them the flow through detailed placement with its flow and floorplan checks and `signoff run --early` on the placed database |
+| `make ci` | lock, model tests, golden-vector check, four-state simulation, unit tests, signoff's design, bench, coverage and mutants, and beside them the flow through detailed placement with its flow and floorplan checks and `signoff run --early` on the placed database |
+| `make signoff` | the whole flow to GDS (`make finish`), the hand-off views (`make views`), every own check on the final database, and `signoff run` in both modes; an own check that fails must stand in signoff/pending |
 | `make bench`, `make bench-one TEST=ring` | the top-level testbench, as design.json lists its runs |
 | `make unit` | the unit testbenches of the engine, analyzer and periphery |
 | `make model`, `make model-test`, `make cases` | Murphi models of the table ordering, the Python model's tests, the golden vectors |
-| `make place`, `make groute`, `make flow-check` | the flow (ROW12 unless `HB_MACRO_ARRANGEMENT=ROW6X2`), results under build/flow |
-| `make xcheck`, `make vt-check`, `make util-check` | the project's own checks |
+| `make place`, `make cts`, `make route`, `make finish`, `make flow-check` | the flow stage by stage (ROW12 unless `HB_MACRO_ARRANGEMENT=ROW6X2`), results under build/flow |
+| `make views` | GDS, LEF, Liberty at SS and FF, netlists, SPEF and the SDC of both modes in build/views, with the LEF check |
+| `make scan-sim`, `make xcheck`, `make lane-report`, `make clock-report`, `make vt-check`, `make util-check` | the project's own checks |
 
-A CI run took 23.5 and 25.8 minutes on two clean clones (commits 57965f8 and 352a951), most of it the flow (global placement alone about 7 minutes at 8 threads).
+A CI run took 23.5 and 25.8 minutes on two clean clones (commits 57965f8 and 352a951), most of it the flow (global
+placement alone about 7 minutes at 8 threads). On a clean clone, release-1 took 49.5 minutes from an empty build
+folder to the end of global route, and 31.5 minutes for the first detailed-routing iteration.
 
 ## Layout of the repository
 
