@@ -12,8 +12,8 @@ flat in ASAP7 with OpenROAD-flow-scripts and the project's own Tcl and Python ho
 
 The picture is the placement density of run release-1 after the clock tree and global route (see runs/): engine 0's
 twelve macros along the north edge, engine 1's along the south edge, pins facing west toward the logic and the lanes
-on the west edge. The logic crowds into the west two thirds of the band between the macro rows, which is why
-detailed routing did not converge.
+on the west edge. The logic crowds into the west two thirds of the band between the macro rows, the likely reason
+why detailed routing did not converge.
 
 ## Targets and results
 
@@ -88,8 +88,9 @@ Verilog 13, Python 3.11, and rumur for `make model`.
 | `make views` | GDS, LEF, Liberty at SS and FF, netlists, SPEF and the SDC of both modes in build/views, with the LEF check |
 | `make scan-sim`, `make xcheck`, `make lane-report`, `make clock-report`, `make vt-check`, `make util-check` | the project's own checks |
 
-A CI run took 23.5 and 25.8 minutes on two clean clones (commits 57965f8 and 352a951), most of it the flow (global
-placement alone about 7 minutes at 8 threads). On a clean clone, release-1 took 49.5 minutes from an empty build
+A CI run took 23.5, 25.8 and 23.6 minutes on clean clones with an empty HOME (commits 57965f8, 352a951 and c5617c5,
+the last with coverage in the function half), most of it the flow (global placement alone about 7 minutes at 8
+threads). On a clean clone, release-1 took 49.5 minutes from an empty build
 folder to the end of global route, and 31.5 minutes for the first detailed-routing iteration.
 
 ## Layout of the repository
