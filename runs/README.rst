@@ -69,7 +69,7 @@ one corner a session. Area is the core.
      -
      - 136.836 x 205.200
    * - cts-1, tree and global route in the working build
-     - e340215 with the hook fixes of 0e7e8e4 and 7588a70
+     - 17b44f2 with the hook fixes of 0e7e8e4 and 7588a70
      - global route (stopped in its repair, DPL-0036, then GRT-0116)
      - +12.54 (flow, TX out); clk_core 403.7 ps insertion at SS
      -
