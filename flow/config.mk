@@ -67,6 +67,12 @@ export HB_DIE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(HB_SCRIPTS)/floorplan.tcl
 
 # placement
+# At the kit's 0.60 the placer packed the logic into the west two thirds of
+# the band between the macro rows (run release-1, 40.4% at placement, 50.4%
+# after the tree and hold repair), and detailed routing did not converge
+# there. At 0.46, just over the minimum feasible 0.41, it spreads the logic
+# over the whole band.
+export PLACE_DENSITY = 0.46
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
@@ -86,6 +92,11 @@ export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 # global route
+# Layer adjustments, set in the global-route hook only, so that the placer
+# does not read them. In run release-1 M2 and M3 carried 62% of the demand
+# (31% and 40% used) against 7 to 17% on M4 to M7, and detailed routing's
+# violations were mostly on M2 and M3; derating them moves wires upwards.
+export HB_GRT_ADJUST = M2:0.45 M3:0.40 M5-M7:0.10
 export PRE_GLOBAL_ROUTE_TCL = $(HB_SCRIPTS)/groute_setup.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
@@ -101,9 +112,10 @@ $(HB_RESULTS)/2_3_floorplan_tapcell.odb: \
   $(call hb_stamp,tapcell,$(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y))
 $(HB_RESULTS)/2_4_floorplan_pdn.odb: $(HB_SCRIPTS)/m7_reserve.tcl $(HB_SCRIPTS)/supply_connect.tcl
 $(HB_RESULTS)/3_3_place_gp.odb: \
-  $(call hb_stamp,global_place,$(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN))
-$(HB_RESULTS)/3_5_place_dp.odb: $(HB_SCRIPTS)/supply_connect.tcl
+  $(call hb_stamp,global_place,$(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN))
+$(HB_RESULTS)/3_5_place_dp.odb: $(HB_SCRIPTS)/supply_connect.tcl \
+  $(call hb_stamp,detail_place,$(CELL_PAD_IN_SITES_DETAIL_PLACEMENT))
 $(HB_RESULTS)/4_1_cts.odb: $(HB_SCRIPTS)/cts_setup.tcl $(HB_SCRIPTS)/cts_finish.tcl $(HB_SCRIPTS)/scan_stitch.tcl \
   $(HB_SCRIPTS)/supply_connect.tcl $(HB_SDC_FILE) \
   $(call hb_stamp,cts,$(CTS_ARGS) $(HOLD_SLACK_MARGIN) $(SETUP_SLACK_MARGIN))
-$(HB_RESULTS)/5_1_grt.odb: $(HB_SCRIPTS)/groute_setup.tcl
+$(HB_RESULTS)/5_1_grt.odb: $(HB_SCRIPTS)/groute_setup.tcl $(call hb_stamp,global_route,$(HB_GRT_ADJUST))

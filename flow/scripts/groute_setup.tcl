@@ -11,10 +11,17 @@ if { [info commands ::hb_stock_detailed_placement] eq "" } {
   }
 }
 
-# The first routes overflowed by one track in about 30 places, all on M5 to M7
-# at the inner edges of the macro rows, where the SRAM nets and the clock nets
-# climb over the macros. The upper layers are derated less than the kit's 25%.
-set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.10
+# Layer adjustments from HB_GRT_ADJUST (layer or range, colon, derate), set
+# after the kit's 25% on every layer. M5 to M7 are derated less: the first
+# routes at 25% overflowed by one track in about 30 places, all at the inner
+# edges of the macro rows, where the SRAM nets and the clock nets climb over
+# the macros.
+foreach item $::env(HB_GRT_ADJUST) {
+  if { ![regexp {^(M[0-9](?:-M[0-9])?):([0-9.]+)$} $item -> layers derate] } {
+    utl::error FLW 940 "HB_GRT_ADJUST item '$item' is not LAYER:DERATE or LAYER-LAYER:DERATE."
+  }
+  set_global_routing_layer_adjustment $layers $derate
+}
 
 # The stock script routes again after each repair without -allow_congestion and
 # stops on a single overflow there, so those routes take it too and the
