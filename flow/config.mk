@@ -100,6 +100,14 @@ export HB_GRT_ADJUST = M2:0.45 M3:0.40 M5-M7:0.10
 export PRE_GLOBAL_ROUTE_TCL = $(HB_SCRIPTS)/groute_setup.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
+# detailed route
+# The TX pins are judged against tx_fclk one corner a session, so their last
+# setup misses are mended after routing by threshold swaps that keep every
+# cell's outline, planned at SS alone with these margins.
+export POST_DETAIL_ROUTE_TCL = $(HB_SCRIPTS)/route_eco.tcl
+export HB_ECO_MARGIN_PS = 3
+export HB_ECO_HOLD_MARGIN_PS = 3
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(HB_SCRIPTS)/supply_rc.tcl
 
@@ -119,3 +127,5 @@ $(HB_RESULTS)/4_1_cts.odb: $(HB_SCRIPTS)/cts_setup.tcl $(HB_SCRIPTS)/cts_finish.
   $(HB_SCRIPTS)/supply_connect.tcl $(HB_SDC_FILE) \
   $(call hb_stamp,cts,$(CTS_ARGS) $(HOLD_SLACK_MARGIN) $(SETUP_SLACK_MARGIN))
 $(HB_RESULTS)/5_1_grt.odb: $(HB_SCRIPTS)/groute_setup.tcl $(call hb_stamp,global_route,$(HB_GRT_ADJUST))
+$(HB_RESULTS)/5_2_route.odb: $(HB_SCRIPTS)/route_eco.tcl $(HB_SCRIPTS)/tx_eco.tcl $(HB_SCRIPTS)/report_setup.tcl \
+  $(HB_SDC_FILE) $(call hb_stamp,route,$(HB_ECO_MARGIN_PS) $(HB_ECO_HOLD_MARGIN_PS))

@@ -57,6 +57,14 @@ set spef [file rootname $database].spef
 if {[file exists $spef]} {
     read_spef $spef
     set parasitics "read from [file tail $spef]"
+} elseif {[llength [lsearch -all -inline -not [lmap net [$block getNets] {$net getWire}] NULL]]} {
+    # detailed routes and no SPEF yet: extract, as the final report does
+    if {![info exists ::env(RCX_RULES)] || ![file readable $::env(RCX_RULES)]} {
+        stop "$database is routed and has no SPEF, and RCX_RULES names no readable rules file"
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set parasitics "extracted from detailed routes with [file tail $::env(RCX_RULES)], no [file tail $spef] found"
 } elseif {[grt::have_routes]} {
     estimate_parasitics -global_routing
     set parasitics "estimated from global routes, no [file tail $spef] found"
