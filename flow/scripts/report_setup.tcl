@@ -64,6 +64,10 @@ if {[file exists $spef]} {
     }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    # the extraction reaches the timer only through a SPEF, as in the final report
+    set extracted $out/[file rootname [file tail $database]]_extracted_[string tolower $corner].spef
+    write_spef $extracted
+    read_spef $extracted
     set parasitics "extracted from detailed routes with [file tail $::env(RCX_RULES)], no [file tail $spef] found"
 } elseif {[grt::have_routes]} {
     estimate_parasitics -global_routing

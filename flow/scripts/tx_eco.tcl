@@ -20,9 +20,7 @@ foreach variable {HB_ECO_PLAN HB_ECO_MARGIN_PS HB_ECO_HOLD_MARGIN_PS} {
 }
 set margin [expr {$::env(HB_ECO_MARGIN_PS) * 1e-12}]
 
-set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
-source [file dirname [info script]]/../../constraints/hatchettite_bert.sdc
+# report_setup.tcl has read the constraints of mode func
 # ring_clk has no common period with the core clocks, and no TX path involves it
 suppress_message STA 1010
 
