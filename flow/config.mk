@@ -124,6 +124,7 @@ $(HB_RESULTS)/3_3_place_gp.odb: \
 $(HB_RESULTS)/3_5_place_dp.odb: $(HB_SCRIPTS)/supply_connect.tcl \
   $(call hb_stamp,detail_place,$(CELL_PAD_IN_SITES_DETAIL_PLACEMENT))
 $(HB_RESULTS)/4_1_cts.odb: $(HB_SCRIPTS)/cts_setup.tcl $(HB_SCRIPTS)/cts_finish.tcl $(HB_SCRIPTS)/scan_stitch.tcl \
+  $(HB_SCRIPTS)/clock_procs.tcl $(HB_SCRIPTS)/sram_retap.tcl \
   $(HB_SCRIPTS)/supply_connect.tcl $(HB_SDC_FILE) \
   $(call hb_stamp,cts,$(CTS_ARGS) $(HOLD_SLACK_MARGIN) $(SETUP_SLACK_MARGIN))
 $(HB_RESULTS)/5_1_grt.odb: $(HB_SCRIPTS)/groute_setup.tcl $(call hb_stamp,global_route,$(HB_GRT_ADJUST))

@@ -2,41 +2,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-proc center { object } {
-  set box [$object getBBox]
-  list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
-}
-
-proc net_driver { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
-# a clock net that a clock gate drives, directly or through the tree below it
-proc gated { net } {
-  for { set hops 0 } { $hops < 32 } { incr hops } {
-    if { [llength [$net getBTerms]] } {
-      return 0
-    }
-    set driver [net_driver $net]
-    if { $driver == "NULL" } {
-      return 0
-    }
-    set master [[$driver getMaster] getName]
-    if { [string match ICG* $master] } {
-      return 1
-    }
-    set net [[$driver findITerm A] getNet]
-    if { $net == "NULL" } {
-      return 0
-    }
-  }
-  return 0
-}
+source $::env(HB_SCRIPTS)/clock_procs.tcl
 
 proc flop_clock_net { inst } {
   [$inst findITerm CLK] getNet
@@ -134,20 +100,6 @@ foreach net [$block getNets] {
   lappend leaves [list $net $driver [center $driver]]
 }
 
-# leaves that reach clk_core
-proc reaches { net port } {
-  for { set hops 0 } { $hops < 32 } { incr hops } {
-    foreach bterm [$net getBTerms] {
-      return [expr { [$bterm getName] eq $port }]
-    }
-    set driver [net_driver $net]
-    if { $driver == "NULL" || [$driver findITerm A] == "NULL" } {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 0
-}
 set core_leaves {}
 foreach leaf $leaves {
   if { [reaches [lindex $leaf 0] clk_core] } {
@@ -174,9 +126,9 @@ proc nearest_leaf { leaves x y } {
 
 # SRAM clock pins
 # Each SRAM gets a buffer at its clock pins, fed two levels above the nearest
-# register leaf, so that the buffer and its long wire stand in for the two
-# buffers below and the SRAM is clocked with the registers without loading
-# their leaf.
+# register leaf, so that the SRAM is clocked with the registers without loading
+# their leaf. Once the tree is timed, sram_retap.tcl moves each buffer's input
+# to the tree net that brings the SRAM nearest its target arrival.
 set sram_master [$db findMaster BUFx8_ASAP7_75t_SL]
 set farthest 0
 set srams {}
@@ -285,6 +237,7 @@ source $::env(HB_SCRIPTS)/supply_connect.tcl
 set ::clock_tree_built 1
 source $::env(HB_SDC_FILE)
 estimate_parasitics -placement
+source $::env(HB_SCRIPTS)/sram_retap.tcl
 repair_clock_nets
 
 # With both corners loaded, tx_fclk takes the slow corner's latency at the fast
