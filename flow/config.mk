@@ -101,6 +101,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(HB_SCRIPTS)/groute_setup.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # detailed route
+# Detailed routing has not converged yet: release-1 and release-2 still had
+# 10,000 violations after 60 to 80 minutes, mostly M2 end-of-line keep-outs at
+# the cells' pins, at about 35 minutes an iteration on 8 threads. Until it
+# does, the flow stops after the first iteration, so that fill, the GDS, the
+# views and the whole sign-off run on a routed database however dirty, and its
+# violations stand in signoff/pending. The antenna repair after routing, which
+# routes again, waits for a clean route too.
+export DETAILED_ROUTE_END_ITERATION = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The TX pins are judged against tx_fclk one corner a session, so their last
 # setup misses are mended after routing by threshold swaps that keep every
 # cell's outline, planned at SS alone with these margins.
@@ -129,4 +138,4 @@ $(HB_RESULTS)/4_1_cts.odb: $(HB_SCRIPTS)/cts_setup.tcl $(HB_SCRIPTS)/cts_finish.
   $(call hb_stamp,cts,$(CTS_ARGS) $(HOLD_SLACK_MARGIN) $(SETUP_SLACK_MARGIN))
 $(HB_RESULTS)/5_1_grt.odb: $(HB_SCRIPTS)/groute_setup.tcl $(call hb_stamp,global_route,$(HB_GRT_ADJUST))
 $(HB_RESULTS)/5_2_route.odb: $(HB_SCRIPTS)/route_eco.tcl $(HB_SCRIPTS)/tx_eco.tcl $(HB_SCRIPTS)/report_setup.tcl \
-  $(HB_SDC_FILE) $(call hb_stamp,route,$(HB_ECO_MARGIN_PS) $(HB_ECO_HOLD_MARGIN_PS))
+  $(HB_SDC_FILE) $(call hb_stamp,route,$(HB_ECO_MARGIN_PS) $(HB_ECO_HOLD_MARGIN_PS) $(DETAILED_ROUTE_END_ITERATION) $(SKIP_ANTENNA_REPAIR_POST_DRT))
