@@ -104,8 +104,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # Detailed routing has not converged yet: release-1 and release-2 still had
 # 10,000 violations after 60 to 80 minutes, mostly M2 end-of-line keep-outs at
 # the cells' pins, at about 35 minutes an iteration on 8 threads. Until it
-# does, the flow stops after the first iteration, so that fill, the GDS, the
-# views and the whole sign-off run on a routed database however dirty, and its
+# does, the flow stops after the second iteration (the router counts its
+# iterations from 0 and runs up to this one), so that fill, the GDS, the views
+# and the whole sign-off run on a routed database however dirty, and its
 # violations stand in signoff/pending. The antenna repair after routing, which
 # routes again, waits for a clean route too.
 export DETAILED_ROUTE_END_ITERATION = 1

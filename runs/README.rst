@@ -5,8 +5,9 @@ Each run below was made from the commit named, with the flow pinned at 8
 threads (4 for the earlier runs) and OR_SEED 1729. Slack is at SS (WC
 Liberty, 0.63 V, 100 C) with 5% derates, 25 ps setup and 8 ps hold
 uncertainty, ideal clocks before the clock tree and propagated ones after it.
-Hold is not timed before the tree, and no run has yet finished detailed
-routing. A figure marked "flow" is the flow's own report, with both corners
+Hold is not timed before the tree. Release-3 is the first run with a routed
+database; its router was stopped after its second iteration on purpose, so
+the database still holds routing violations. A figure marked "flow" is the flow's own report, with both corners
 loaded and the TX ports left out; lane figures come from ``make lane-report``,
 one corner a session. Area is the core.
 
@@ -86,6 +87,42 @@ one corner a session. Area is the core.
      - 0
      - 17,695 after iteration 0
      - 136.836 x 205.200
+   * - pad1, cell padding 1 in detailed placement
+     - 0fbca27, padding on make's command line, 6 threads
+     - global route (stopped to free the cores)
+     - +12.54 (flow, TX out) at the tree
+     -
+     - +2.96 (flow)
+     -
+     -
+     - 136.836 x 205.200
+   * - release-2, clean clone
+     - bc8a2bf
+     - detailed route iteration 1 (stopped for release-3)
+     - -2.13 (flow, TX out) at the tree
+     -
+     - +3.80 (flow)
+     - 0
+     - 13,403 after iteration 0
+     - 136.836 x 205.200
+   * - release-3, clean clone
+     - a4b00bf, restarted at the route stage at 7ca7927
+     - final database, GDS, views and a full sign-off run
+     - TX +4.7 / +3.0 at SS after the ECO, RX +152.4 (lane report)
+     -
+     - -0.28 at FF on two scan inputs (signoff); TX +23.8 at SS
+     - 0
+     - 1,557 after iteration 1 (stopped there)
+     - 136.836 x 205.200
+   * - clk1, tree step alone on release-2's placement
+     - a4b00bf's tree step, 6 threads
+     - clock tree
+     - -18.20 (flow, scan_en to the RX FIFOs); +95.8 clk_core at SS
+     -
+     - +4.98 (flow)
+     -
+     -
+     - 136.836 x 205.200
 
 Records:
 
@@ -97,10 +134,16 @@ Records:
 * `Stock clock tree on the CI placement <2026-12-20-cts-trial.rst>`_
 * `Scan chains and clock trees <2026-12-20-clock-tree.rst>`_
 * `First full pass, release-1 <2026-12-21-release-1.rst>`_
+* `Spread placement, release-2 <2026-12-21-release-2.rst>`_
+* `SRAM clock taps by arrival (trials clk1 and pad1) <2026-12-21-sram-taps.rst>`_
+* `SRAM clock taps and a routed database, release-3 <2026-12-21-release-3.rst>`_
+
+``signoff.csv`` is written by ``signoff run --record`` (release-3's run); the
+sign-off's record check compares later runs with it.
 
 ``layout_place_row12.png`` is the placement density of run place-2 with the
 macros of both engines, ``layout_grt_row12.png`` the global-routed block of run
-release-1.
+release-1, ``layout_grt_release3.png`` that of run release-3.
 
 Since release-1 the RTL is frozen: it is the RTL of commit c49f286, which no
 report, review finding or failing test of the full pass asked to change.

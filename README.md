@@ -8,66 +8,86 @@ two-port fakeregfile_128x64 SRAMs. RX lanes arrive with their own forwarded cloc
 FIFOs, TX lanes leave with tx_fclk, and setup and counter reads go over a byte-wide register ring. The block is built
 flat in ASAP7 with OpenROAD-flow-scripts and the project's own Tcl and Python hooks.
 
-![placement density after global route](runs/layout_grt_row12.png)
+![placement density after global route](runs/layout_grt_release3.png)
 
-The picture is the placement density of run release-1 after the clock tree and global route (see runs/): engine 0's
+The picture is the placement density of run release-3 after the clock tree and global route (see runs/): engine 0's
 twelve macros along the north edge, engine 1's along the south edge, pins facing west toward the logic and the lanes
-on the west edge. The logic crowds into the west two thirds of the band between the macro rows, the likely reason
-why detailed routing did not converge.
+on the west edge. At a placement density of 0.46 the logic fills the band between the macro rows but for a thin strip
+along the east edge; release-1 (runs/layout_grt_row12.png) had packed it into the west two thirds.
 
 ## Targets and results
 
-Figures come from run release-1 (`make finish` on a clean clone of commit 8cd5f68, with the two tree-step hooks of
-0e7e8e4, in the run record *First full pass, release-1*) at global route, unless the row says otherwise. The run did not finish
-detailed routing, so these are not sign-off figures: timing uses parasitics from the global routes, at SS (FF where
-named) with 5% derates and 25/8 ps uncertainty, one corner a session, from `make lane-report` and `make clock-report`.
+Figures come from run release-3 (`make signoff` on a clean clone of commit a4b00bf, restarted at the route stage at
+commit 7ca7927; run record *SRAM clock taps and a routed database, release-3*) on its final database, with parasitics
+extracted from the detailed routes (6_final.spef), at SS and FF one corner a session with 5% derates and 25/8 ps
+uncertainty, unless the row says otherwise. The final database is routed but not clean: detailed routing stopped
+after its second iteration with 1,557 violations (see Status).
 
 | target | limit | measured | from |
 |---|---|---|---|
 | throughput, both engines | 238.8 Gb/s | 238.88 Gb/s | signoff bench at 968cb2d |
 | request pins to TX pins | same for every segment, at most 5 cycles | 5 cycles, every segment | signoff bench at 968cb2d |
-| cells | about 50,000, POLY_COUNT 4 to 6 | 50,055 at synthesis (24 macros included); 57,546 standard cells after the tree and global route, 7,529 of them hold buffers | release-1 |
-| outline | about 3:2, west edge long, 48% | core 136.836 x 205.200 um, die 138.996 x 207.360 um; 50.37% after global route | release-1, `make util-check` |
-| SLVT share | at most 28% of cells | 12.39% | release-1, `make vt-check` |
-| clk_core insertion and skew | 350 ps, 80 ps at SS | 253.3 to 381.2 ps, skew 90.3 ps (missed) | release-1 |
-| rx_fclk insertion and skew over the capture flops | 120 ps, 30 ps at SS | 77.7 / 79.8 ps, skew 4.5 / 4.8 ps | release-1 |
-| RX capture margins | setup and hold slack at SS and FF | setup +159.9 / +160.9 ps, hold +97.9 / +96.3 ps at SS; +153.3 / +153.4 and +123.1 / +122.2 ps at FF | release-1 |
-| TX data-to-clock skew | within 70 ps of tx_fclk's falling edge | pins -17.4 to +39.1 ps (tx0), -23.2 to +37.5 ps (tx1) at SS, setup slack -7.7 / -7.0 ps (missed), hold +32.3 / +25.8 ps; at FF setup +11.0 / +13.8 ps, hold +50.2 / +45.9 ps | release-1 |
-| hold at FF | met | flow's own report +1.89 ps after the tree (both corners, TX out) | release-1 |
-| scan | eight chains by clock domain, none ending on a synchronizer | 821 to 1,282 flops, all eight pass `make scan-sim` on the global-routed netlist | release-1 |
-| detailed routing | no violation | not converged, 17,695 violations after iteration 0 | release-1 |
-| M7 reservation in the LEF | reserved third open, own tracks obstructed | `make views-lef-check` passes on a floorplan at e286ec0; release-1's straps block 60 of 724 reserved tracks | run record *First full pass, release-1* |
-| static IR drop | 2.5% per rail | not measured (no routed database) | |
+| cells | about 50,000, POLY_COUNT 4 to 6 | 50,055 at synthesis (24 macros included); 52,446 standard cells in the final database, 2,226 of them hold buffers | release-3, `make util-check` |
+| outline | about 3:2, west edge long, 48% | core 136.836 x 205.200 um, die 138.996 x 207.360 um; 49.02% in the final database | release-3, `make util-check` |
+| SLVT share | at most 28% of cells | 13.57% | release-3, `make vt-check` |
+| clk_core insertion and skew | 350 ps, 80 ps at SS | 211.7 to 320.1 ps, skew 79.8 ps | release-3, `make clock-report` |
+| rx_fclk insertion and skew over the capture flops | 120 ps, 30 ps at SS | 71.3 / 73.1 ps, skew 7.4 / 9.9 ps | release-3, `make clock-report` |
+| RX capture margins | setup and hold slack at SS and FF | setup +152.5 / +152.4 ps, hold +103.7 / +101.3 ps at SS; +149.2 / +148.1 and +124.2 / +122.6 ps at FF | release-3, `make lane-report` |
+| TX data-to-clock skew | within 70 ps of tx_fclk's falling edge | pins -24.1 to +34.3 ps (tx0), -20.8 to +31.5 ps (tx1) at SS, setup slack +4.7 / +3.0 ps after the route-stage ECO (18 cells to SLVT), hold +23.8 / +26.8 ps; at FF setup +18.5 / +16.4 ps, hold +43.1 / +47.4 ps | release-3, `make lane-report` |
+| scan | eight chains by clock domain, none ending on a synchronizer | 821 to 1,282 flops; all eight pass `make scan-sim` on the final netlist | release-3 |
+| detailed routing | no violation | 1,557 violations after the second iteration (stopped there on purpose) | release-3 |
+| M7 reservation in the LEF | reserved third open, own tracks obstructed | passes on the final database's LEF | release-3, `make views-lef-check` |
+| static IR drop | 2.5% per rail | VDD 1.66% worst (10.4 mV), at 176.7 mW | release-3, signoff ir and power |
 | function | bench, coverage 90% of lines and branches, mutants | 11 of 11 runs pass; lines 98.4%, branches 96.9%; mutants 100% and 90% in control logic, 2 survivors | signoff --only lock,design,bench,coverage,mutants at 968cb2d |
 
 ## Status
 
-Not signed off. The first full pass reached detailed routing, which did not converge, so there is no routed
-database, GDS or SPEF yet, and `signoff run` has judged only the function checks (all passing) and the early
-checks of the global-routed database. The full run of every check in both modes waits for a routed database.
+Not signed off. Release-3 is the first pass through every stage: scan, clock trees, repair at both corners, global
+and detailed routing, the route-stage TX ECO, fill, the GDS, the final database, the hand-off views and a full
+`signoff run` of every check in both modes. Detailed routing was stopped after its second iteration on purpose
+(`DETAILED_ROUTE_END_ITERATION = 1` in flow/config.mk), with 1,557 violations left (from 13,244 after the first), so
+that the whole sign-off could run on a routed database this time; the layout checks fail on those violations.
 
-RTL freeze is declared: the RTL is that of commit c49f286, and no report, review finding or failing test of the full
-pass asked to change it. From here an RTL change needs such a reason. Coverage (90% of lines and branches) runs in CI.
+RTL freeze is declared: the RTL is that of commit c49f286, and no report, review finding or failing test of the
+passes so far asked to change it. From here an RTL change needs such a reason. Coverage (90% of lines and branches)
+runs in CI.
 
 Closed: the specification and interface, the reference model and golden vectors, the Murphi models of the table
 ordering, the whole RTL at full size (POLY_COUNT 4), the unit and top-level testbenches, the constraints of both
-modes, the flow through global route with scan chains stitched by clock domain and the clock trees, the scripts of
-the hand-off views (`make views`), and the project's own checks (scan shift simulation, four-state simulation,
-per-lane report, clock figures, utilization, SLVT share, LEF check), each seen to fail on a bad input. The second review's cases S1 to S5 are built and tested
-(doc/design_review.rst).
+modes, the flow through fill and GDS with scan chains stitched by clock domain, the clock trees (clk_core 320.1 ps,
+skew 79.8 ps; rx_fclk capture flops 71.3 / 73.1 ps, skew 7.4 / 9.9 ps at SS), the route-stage TX ECO (TX setup
++4.7 / +3.0 ps at SS), the scripts of the hand-off views (`make views`), and the project's own checks (scan shift
+simulation, four-state simulation, per-lane report, clock figures, utilization, SLVT share, LEF check), each seen to
+fail on a bad input; on release-3's final database the scan shift simulation, the per-lane report, the clock figures,
+utilization and SLVT share pass. The second review's cases S1 to S5 are built and tested (doc/design_review.rst).
 
-Open, each in signoff/pending with its figure:
-- detailed routing (not converged in release-1), and with it fill, the GDS, the SPEF, the hand-off GDS and Liberty
-  from extracted parasitics, and the full `signoff run` in both modes (`route`);
-- clk_core insertion and skew at SS, 381.2 ps and 90.3 ps against 350 ps and 80 ps (`clock-report`);
-- TX setup at SS, -7.7 ps and -7.0 ps, to be mended by an ECO on the routed database (`lane-report`);
-- the M7 straps of release-1, 16 nm off their tracks; fixed in the grid script and not yet routed (`views-lef-check`);
-- `make signoff` from a clean checkout has not yet run to its end, so its run time is not known.
+Sign-off of release-3 (`signoff run --record` on its final database, from the clean clone of the run, where the
+lock check has no lock to compare and is N/A; the function checks with the lock pass at 968cb2d), by class:
+- function: design, bench (17 of 17), coverage and gatesim (22 of 22, on the synthesised and the final netlist) pass;
+  mutants pass.
+- logic: size, structure, equiv and crossings pass; rtl fails: synthesis re-encoded the ring node's state register,
+  so 232 of 7,060 registers (230 of them in u_ring_node) were not matched to the RTL.
+- layout: placement, macros, grid, power and ir (VDD 1.66% worst drop) pass; antenna N/A (the kit has no antenna
+  rules); routing fails (the router's 1,557 violations, listed by rule).
+- decks: lvs fails (54 shorts on the routing violations); drc fails with 6 markers in 3 rules (an M4 bend, V4 and V5
+  spacing) in the 59 of 294 windows that the deck ran on.
+- timing: corners, parasitics, constrained, sdc and exceptions pass; slack fails by 0.28 ps of hold at FF on two scan
+  inputs (every setup item passes in both modes); electrical fails on 31 pins over the SDC's 250 ps slew at SS
+  (scan_out ports, two lop1 ports, one scan_en branch); clocks fails on 25 of 7,077 clock pins over 60 ps of slew at
+  TT (worst 73.3 ps).
+- project: goals pass (238.88 Gb/s, 5 cycles); levels, faults, rebuilt and frozen N/A; record N/A in this run,
+  which wrote runs/signoff.csv (worst setup +3.0 ps, worst hold -0.28 ps, 176.7 mW, 480,267 um of wire).
+
+The verdict was SIGNOFF FAIL (20 passed; failed rtl, routing, drc, lvs, slack, clocks, electrical); with those seven
+now in signoff/pending a run of the same database gives SIGNOFF OPEN.
+
+Open, each in signoff/pending with its figure: detailed routing (`route`), and with it lvs, routing and drc; rtl,
+slack, electrical and clocks as above. The own checks all pass on release-3's final database (xcheck, scan-sim,
+lane-report, clock-report, util-check, vt-check, views-lef-check).
 
 Two mutants survive the bench (the ring handshake's core-side copy condition, and counter reads of idle banks);
 neither changes a port in simulation, and both are listed as weaknesses of the bench.
 
-## Tools
 ## Tools
 
 The project needs the machine's sign-off command `signoff` (only SIGNOFF PASS is signed off), OpenROAD 26Q2 with
@@ -90,8 +110,12 @@ Verilog 13, Python 3.11, and rumur for `make model`.
 
 A CI run took 23.5, 25.8 and 23.6 minutes on clean clones with an empty HOME (commits 57965f8, 352a951 and c5617c5,
 the last with coverage in the function half), most of it the flow (global placement alone about 7 minutes at 8
-threads). On a clean clone, release-1 took 49.5 minutes from an empty build
-folder to the end of global route, and 31.5 minutes for the first detailed-routing iteration.
+threads); a dry run at a4b00bf took 29.4 minutes at the lowest priority beside release-3's global and detailed route.
+`make signoff` on a clean clone (release-3) took about 3 hours 50 minutes in all, measured in pieces: 73 minutes from
+an empty build folder to the end of global route (beside other runs), 96 minutes from the route stage to the GDS (two
+detailed-routing iterations, 35:38 and 44:05), 18 minutes for the views and the own checks, and 43 minutes for
+`signoff run`, which was run beside them with --record once the GDS was written; make's own `signoff run` was
+stopped, as it repeated that run.
 
 ## Layout of the repository
 
