@@ -46,8 +46,11 @@ export ABC_AREA = 0
 
 # The kit's adder map (FAx1, HAxp5) and the early ABC pass both cost the
 # one-cycle loops more than they save in area.
+# State registers keep the RTL's encoding (-nofsm): in run release-3 synthesis
+# re-encoded the ring node's frame_mode_q, and sign-off's rtl check could not
+# match 232 of 7,060 registers to the RTL.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
 
 # floorplan
 export HB_UTILIZATION = 48
@@ -75,6 +78,11 @@ export PRE_FLOORPLAN_TCL = $(HB_SCRIPTS)/floorplan.tcl
 export PLACE_DENSITY = 0.46
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Repair aims 20% inside the SDC's 250 ps slew limit, since its wires are
+# estimated: in run release-3 a scan_en branch judged under the limit at
+# global route had 275 ps at sign-off on the extracted wires.
+export SLEW_MARGIN = 20
 
 # repair buffers join the supply nets before the placed database is written
 export POST_DETAIL_PLACE_TCL = $(HB_SCRIPTS)/supply_connect.tcl
@@ -122,6 +130,7 @@ export HB_ECO_HOLD_MARGIN_PS = 3
 export PRE_FINAL_REPORT_TCL = $(HB_SCRIPTS)/supply_rc.tcl
 
 $(HB_RESULTS)/1_synth.odb: $(HB_SDC_FILE)
+$(HB_RESULTS)/1_2_yosys.v: $(call hb_stamp,synth,$(SYNTH_ARGS))
 $(HB_RESULTS)/2_1_floorplan.odb: $(HB_SCRIPTS)/floorplan.tcl $(HB_SCRIPTS)/scan_swap.tcl $(HB_SCRIPTS)/sync_stages.tcl \
   $(call hb_stamp,floorplan,$(HB_UTILIZATION) $(HB_ASPECT) $(HB_DIE_MARGIN) $(ASAP7_USE_VT))
 $(HB_RESULTS)/2_2_floorplan_macro.odb: \
@@ -131,6 +140,7 @@ $(HB_RESULTS)/2_3_floorplan_tapcell.odb: \
 $(HB_RESULTS)/2_4_floorplan_pdn.odb: $(HB_SCRIPTS)/m7_reserve.tcl $(HB_SCRIPTS)/supply_connect.tcl
 $(HB_RESULTS)/3_3_place_gp.odb: \
   $(call hb_stamp,global_place,$(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN))
+$(HB_RESULTS)/3_4_place_resized.odb: $(call hb_stamp,resize,$(SLEW_MARGIN))
 $(HB_RESULTS)/3_5_place_dp.odb: $(HB_SCRIPTS)/supply_connect.tcl \
   $(call hb_stamp,detail_place,$(CELL_PAD_IN_SITES_DETAIL_PLACEMENT))
 $(HB_RESULTS)/4_1_cts.odb: $(HB_SCRIPTS)/cts_setup.tcl $(HB_SCRIPTS)/cts_finish.tcl $(HB_SCRIPTS)/scan_stitch.tcl \
