@@ -98,6 +98,10 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 40 \
   -buf_list "BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL" -root_buf BUFx12_ASAP7_75t_SL -repair_clock_nets
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
+# Output ports whose driver stands further than this from the pin get a buffer
+# at the pin (port_buffers.tcl, after the chains are stitched).
+export HB_PORT_BUFFER_REACH_UM = 60
+export HB_PORT_BUFFER_CELL = BUFx4_ASAP7_75t_L
 
 # global route
 # Layer adjustments, set in the global-route hook only, so that the placer
@@ -106,18 +110,19 @@ export SETUP_SLACK_MARGIN = 0
 # violations were mostly on M2 and M3; derating them moves wires upwards.
 export HB_GRT_ADJUST = M2:0.45 M3:0.40 M5-M7:0.10
 export PRE_GLOBAL_ROUTE_TCL = $(HB_SCRIPTS)/groute_setup.tcl
+# Hold repair on the global routes aims further inside: in run release-3 two
+# scan inputs left at +5 ps here missed by 0.28 ps at FF on the extracted wires.
+export HB_GRT_HOLD_MARGIN = 8
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # detailed route
-# Detailed routing has not converged yet: release-1 and release-2 still had
-# 10,000 violations after 60 to 80 minutes, mostly M2 end-of-line keep-outs at
-# the cells' pins, at about 35 minutes an iteration on 8 threads. Until it
-# does, the flow stops after the second iteration (the router counts its
-# iterations from 0 and runs up to this one), so that fill, the GDS, the views
-# and the whole sign-off run on a routed database however dirty, and its
-# violations stand in signoff/pending. The antenna repair after routing, which
-# routes again, waits for a clean route too.
-export DETAILED_ROUTE_END_ITERATION = 1
+# Release-3 (placement density 0.46, M2/M3 derated at global route) went from
+# 13,244 violations after the router's first iteration to 1,557 after its
+# second, so the router now runs until it converges, up to this iteration
+# (it counts from 0), which bounds the stage's time.
+export DETAILED_ROUTE_END_ITERATION = 30
+# The kit has no antenna rules, so the antenna repair after routing, which
+# would route again, has nothing to mend.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The TX pins are judged against tx_fclk one corner a session, so their last
 # setup misses are mended after routing by threshold swaps that keep every
@@ -144,9 +149,10 @@ $(HB_RESULTS)/3_4_place_resized.odb: $(call hb_stamp,resize,$(SLEW_MARGIN))
 $(HB_RESULTS)/3_5_place_dp.odb: $(HB_SCRIPTS)/supply_connect.tcl \
   $(call hb_stamp,detail_place,$(CELL_PAD_IN_SITES_DETAIL_PLACEMENT))
 $(HB_RESULTS)/4_1_cts.odb: $(HB_SCRIPTS)/cts_setup.tcl $(HB_SCRIPTS)/cts_finish.tcl $(HB_SCRIPTS)/scan_stitch.tcl \
-  $(HB_SCRIPTS)/clock_procs.tcl $(HB_SCRIPTS)/sram_retap.tcl \
+  $(HB_SCRIPTS)/clock_procs.tcl $(HB_SCRIPTS)/sram_retap.tcl $(HB_SCRIPTS)/port_buffers.tcl \
   $(HB_SCRIPTS)/supply_connect.tcl $(HB_SDC_FILE) \
-  $(call hb_stamp,cts,$(CTS_ARGS) $(HOLD_SLACK_MARGIN) $(SETUP_SLACK_MARGIN))
-$(HB_RESULTS)/5_1_grt.odb: $(HB_SCRIPTS)/groute_setup.tcl $(call hb_stamp,global_route,$(HB_GRT_ADJUST))
+  $(call hb_stamp,cts,$(CTS_ARGS) $(HOLD_SLACK_MARGIN) $(SETUP_SLACK_MARGIN) $(HB_PORT_BUFFER_REACH_UM) $(HB_PORT_BUFFER_CELL))
+$(HB_RESULTS)/5_1_grt.odb: $(HB_SCRIPTS)/groute_setup.tcl \
+  $(call hb_stamp,global_route,$(HB_GRT_ADJUST) $(SLEW_MARGIN) $(HB_GRT_HOLD_MARGIN))
 $(HB_RESULTS)/5_2_route.odb: $(HB_SCRIPTS)/route_eco.tcl $(HB_SCRIPTS)/tx_eco.tcl $(HB_SCRIPTS)/report_setup.tcl \
   $(HB_SDC_FILE) $(call hb_stamp,route,$(HB_ECO_MARGIN_PS) $(HB_ECO_HOLD_MARGIN_PS) $(DETAILED_ROUTE_END_ITERATION) $(SKIP_ANTENNA_REPAIR_POST_DRT))

@@ -1,4 +1,5 @@
 source $::env(HB_SCRIPTS)/scan_stitch.tcl
+source $::env(HB_SCRIPTS)/port_buffers.tcl
 
 set block [ord::get_db_block]
 detailed_placement

@@ -35,3 +35,7 @@ if { [info commands ::hb_stock_global_route] eq "" } {
     ::hb_stock_global_route {*}$args
   }
 }
+
+# hold repair on the global routes aims HB_GRT_HOLD_MARGIN inside (the stock
+# script reads HOLD_SLACK_MARGIN when it repairs)
+set ::env(HOLD_SLACK_MARGIN) $::env(HB_GRT_HOLD_MARGIN)
