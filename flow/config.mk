@@ -99,8 +99,10 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 40 \
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 # Output ports whose driver stands further than this from the pin get a buffer
-# at the pin (port_buffers.tcl, after the chains are stitched).
-export HB_PORT_BUFFER_REACH_UM = 60
+# at the pin (port_buffers.tcl, after the chains are stitched). The north and
+# south pins lie about 40 um beyond the macro rows; at 60 um, run release-4
+# left lop0_channel[4] at 259 ps on the global routes.
+export HB_PORT_BUFFER_REACH_UM = 45
 export HB_PORT_BUFFER_CELL = BUFx4_ASAP7_75t_L
 
 # global route
@@ -110,6 +112,7 @@ export HB_PORT_BUFFER_CELL = BUFx4_ASAP7_75t_L
 # violations were mostly on M2 and M3; derating them moves wires upwards.
 export HB_GRT_ADJUST = M2:0.45 M3:0.40 M5-M7:0.10
 export PRE_GLOBAL_ROUTE_TCL = $(HB_SCRIPTS)/groute_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HB_SCRIPTS)/groute_finish.tcl
 # Hold repair on the global routes aims further inside: in run release-3 two
 # scan inputs left at +5 ps here missed by 0.28 ps at FF on the extracted wires.
 export HB_GRT_HOLD_MARGIN = 8
@@ -152,7 +155,7 @@ $(HB_RESULTS)/4_1_cts.odb: $(HB_SCRIPTS)/cts_setup.tcl $(HB_SCRIPTS)/cts_finish.
   $(HB_SCRIPTS)/clock_procs.tcl $(HB_SCRIPTS)/sram_retap.tcl $(HB_SCRIPTS)/port_buffers.tcl \
   $(HB_SCRIPTS)/supply_connect.tcl $(HB_SDC_FILE) \
   $(call hb_stamp,cts,$(CTS_ARGS) $(HOLD_SLACK_MARGIN) $(SETUP_SLACK_MARGIN) $(HB_PORT_BUFFER_REACH_UM) $(HB_PORT_BUFFER_CELL))
-$(HB_RESULTS)/5_1_grt.odb: $(HB_SCRIPTS)/groute_setup.tcl \
+$(HB_RESULTS)/5_1_grt.odb: $(HB_SCRIPTS)/groute_setup.tcl $(HB_SCRIPTS)/groute_finish.tcl \
   $(call hb_stamp,global_route,$(HB_GRT_ADJUST) $(SLEW_MARGIN) $(HB_GRT_HOLD_MARGIN))
 $(HB_RESULTS)/5_2_route.odb: $(HB_SCRIPTS)/route_eco.tcl $(HB_SCRIPTS)/tx_eco.tcl $(HB_SCRIPTS)/report_setup.tcl \
   $(HB_SDC_FILE) $(call hb_stamp,route,$(HB_ECO_MARGIN_PS) $(HB_ECO_HOLD_MARGIN_PS) $(DETAILED_ROUTE_END_ITERATION) $(SKIP_ANTENNA_REPAIR_POST_DRT))
