@@ -104,6 +104,9 @@ export SETUP_SLACK_MARGIN = 0
 # left lop0_channel[4] at 259 ps on the global routes.
 export HB_PORT_BUFFER_REACH_UM = 45
 export HB_PORT_BUFFER_CELL = BUFx4_ASAP7_75t_L
+# worst clock sink at SS on placement parasitics, which came out at about
+# sign-off's TT figure on extracted wires in run release-3 (73 ps against 60)
+export HB_CLOCK_LEAF_SLEW_PS = 45
 
 # global route
 # Layer adjustments, set in the global-route hook only, so that the placer
@@ -152,9 +155,9 @@ $(HB_RESULTS)/3_4_place_resized.odb: $(call hb_stamp,resize,$(SLEW_MARGIN))
 $(HB_RESULTS)/3_5_place_dp.odb: $(HB_SCRIPTS)/supply_connect.tcl \
   $(call hb_stamp,detail_place,$(CELL_PAD_IN_SITES_DETAIL_PLACEMENT))
 $(HB_RESULTS)/4_1_cts.odb: $(HB_SCRIPTS)/cts_setup.tcl $(HB_SCRIPTS)/cts_finish.tcl $(HB_SCRIPTS)/scan_stitch.tcl \
-  $(HB_SCRIPTS)/clock_procs.tcl $(HB_SCRIPTS)/sram_retap.tcl $(HB_SCRIPTS)/port_buffers.tcl \
+  $(HB_SCRIPTS)/clock_procs.tcl $(HB_SCRIPTS)/sram_retap.tcl $(HB_SCRIPTS)/port_buffers.tcl $(HB_SCRIPTS)/clock_leaves.tcl \
   $(HB_SCRIPTS)/supply_connect.tcl $(HB_SDC_FILE) \
-  $(call hb_stamp,cts,$(CTS_ARGS) $(HOLD_SLACK_MARGIN) $(SETUP_SLACK_MARGIN) $(HB_PORT_BUFFER_REACH_UM) $(HB_PORT_BUFFER_CELL))
+  $(call hb_stamp,cts,$(CTS_ARGS) $(HOLD_SLACK_MARGIN) $(SETUP_SLACK_MARGIN) $(HB_PORT_BUFFER_REACH_UM) $(HB_PORT_BUFFER_CELL) $(HB_CLOCK_LEAF_SLEW_PS))
 $(HB_RESULTS)/5_1_grt.odb: $(HB_SCRIPTS)/groute_setup.tcl $(HB_SCRIPTS)/groute_finish.tcl \
   $(call hb_stamp,global_route,$(HB_GRT_ADJUST) $(SLEW_MARGIN) $(HB_GRT_HOLD_MARGIN))
 $(HB_RESULTS)/5_2_route.odb: $(HB_SCRIPTS)/route_eco.tcl $(HB_SCRIPTS)/tx_eco.tcl $(HB_SCRIPTS)/report_setup.tcl \

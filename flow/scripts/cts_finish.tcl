@@ -237,6 +237,7 @@ source $::env(HB_SCRIPTS)/supply_connect.tcl
 set ::clock_tree_built 1
 source $::env(HB_SDC_FILE)
 estimate_parasitics -placement
+source $::env(HB_SCRIPTS)/clock_leaves.tcl
 source $::env(HB_SCRIPTS)/sram_retap.tcl
 repair_clock_nets
 
