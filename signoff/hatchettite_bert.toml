@@ -21,6 +21,13 @@ vars = { SIGNOFF_MODE = "shift" }
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+# probes of bank reads and of the held ring access
+[[extra_bench]]
+top = "hb_mutant_tb"
+files = ["tb/hatchettite_bert_tb.sv", "tests/mutants/hb_mutant_tb.sv", "tests/mutants/hb_bank_read_check.sv", "tests/mutants/hb_held_access_check.sv"]
+inc = ["tb"]
+plusargs = ["+test=ring", "+test=resets"]
+
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
