@@ -138,7 +138,13 @@ export HB_ECO_MARGIN_PS = 3
 export HB_ECO_HOLD_MARGIN_PS = 3
 
 # final report
-export PRE_FINAL_REPORT_TCL = $(HB_SCRIPTS)/supply_rc.tcl
+# Run release-6's router left nine hold misses at FF on the extracted wires
+# (SRAM write data, up to 6.5 ps), which the global-route estimates had passed.
+# They are mended ahead of the final report by threshold swaps to RVT, planned
+# at FF alone and checked at SS alone, with these margins.
+export PRE_FINAL_REPORT_TCL = $(HB_SCRIPTS)/final_eco.tcl
+export HB_HOLD_ECO_MARGIN_PS = 3
+export HB_HOLD_ECO_SETUP_MARGIN_PS = 3
 
 $(HB_RESULTS)/1_synth.odb: $(HB_SDC_FILE)
 $(HB_RESULTS)/1_2_yosys.v: $(call hb_stamp,synth,$(SYNTH_ARGS))
@@ -162,3 +168,6 @@ $(HB_RESULTS)/5_1_grt.odb: $(HB_SCRIPTS)/groute_setup.tcl $(HB_SCRIPTS)/groute_f
   $(call hb_stamp,global_route,$(HB_GRT_ADJUST) $(SLEW_MARGIN) $(HB_GRT_HOLD_MARGIN))
 $(HB_RESULTS)/5_2_route.odb: $(HB_SCRIPTS)/route_eco.tcl $(HB_SCRIPTS)/tx_eco.tcl $(HB_SCRIPTS)/report_setup.tcl \
   $(HB_SDC_FILE) $(call hb_stamp,route,$(HB_ECO_MARGIN_PS) $(HB_ECO_HOLD_MARGIN_PS) $(DETAILED_ROUTE_END_ITERATION) $(SKIP_ANTENNA_REPAIR_POST_DRT))
+$(WORK_HOME)/logs/asap7/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(HB_SCRIPTS)/final_eco.tcl \
+  $(HB_SCRIPTS)/hold_eco.tcl $(HB_SCRIPTS)/supply_rc.tcl $(HB_SCRIPTS)/report_setup.tcl $(HB_SDC_FILE) \
+  $(call hb_stamp,final,$(HB_HOLD_ECO_MARGIN_PS) $(HB_HOLD_ECO_SETUP_MARGIN_PS))
