@@ -167,6 +167,16 @@ These are judged by ``signoff`` from the bench runs above.
 A surviving mutant is answered with a better test. The gate-level runs use the
 project's own model of the macro and hold scan_en at 0.
 
+The probe bench ``hb_mutant_tb`` (tests/mutants) wraps the top-level
+testbench and runs ``+test=ring`` and ``+test=resets`` with two internal
+probes. A counter bank's read enable must only be asserted two edges after a
+segment read the same engine's analyzer bank, or for a pending ring read or
+read-and-clear of that bank. The core-side copy of a ring access must only
+change at the edge that raises ``acc_valid``, and equal the ring side's word
+there. It counts for coverage and mutants, but not for gate-level runs or a
+release. The mutants check simulates a flattened netlist that keeps no
+internal names, so the second probe acts on RTL runs only.
+
 
 Project checks
 ==============

@@ -7,7 +7,8 @@ Liberty, 0.63 V, 100 C) with 5% derates, 25 ps setup and 8 ps hold
 uncertainty, ideal clocks before the clock tree and propagated ones after it.
 Hold is not timed before the tree. Release-3 is the first run with a routed
 database; its router was stopped after its second iteration on purpose, so
-the database still holds routing violations. A figure marked "flow" is the flow's own report, with both corners
+the database still holds routing violations. Release-6 is the first whose
+router converged. A figure marked "flow" is the flow's own report, with both corners
 loaded and the TX ports left out; lane figures come from ``make lane-report``,
 one corner a session. Area is the core.
 
@@ -123,6 +124,42 @@ one corner a session. Area is the core.
      -
      -
      - 136.836 x 205.200
+   * - release-4, clean clone
+     - 9eeb030
+     - detailed route iteration 0 (ended by the machine's restart)
+     - TX -5.3 / -8.8 at SS, RX +160.9 (lane report at global route)
+     -
+     - TX +28.8 / +17.0 at SS (lane report)
+     - 0
+     - 13,278 after iteration 0
+     - 136.836 x 205.200
+   * - release-6, clean clone
+     - fbc048f, restarted at the tree step at 0f5c81d and at the final report at 9b389a7
+     - final database, GDS, views and a full sign-off run, router converged
+     - +3.0 (signoff, TX at SS after the route-stage ECO); RX +153.1 (lane report)
+     -
+     - -2.6 at FF on one scan input (signoff, after the hold ECO)
+     - 0
+     - 0 after iteration 6
+     - 136.836 x 205.200
+   * - dbb80, tree with -distance_between_buffers 80 on release-6's placement
+     - 0f5c81d's tree step, 4 threads
+     - global route
+     - TX -17.8 / -11.1 at SS (lane report); clk_core skew 89.6 at SS
+     -
+     - TX +30.5 / +19.7 at SS
+     - 0
+     -
+     - 136.836 x 205.200
+   * - dia40, tree with -sink_clustering_max_diameter 40 on release-6's placement
+     - 0f5c81d's tree step, 4 threads
+     - global route
+     - TX -2.9 / -23.1 at SS (lane report); clk_core skew 81.7 at SS
+     -
+     - TX +24.2 / +33.8 at SS
+     - 0
+     -
+     - 136.836 x 205.200
 
 Records:
 
@@ -137,13 +174,18 @@ Records:
 * `Spread placement, release-2 <2026-12-21-release-2.rst>`_
 * `SRAM clock taps by arrival (trials clk1 and pad1) <2026-12-21-sram-taps.rst>`_
 * `SRAM clock taps and a routed database, release-3 <2026-12-21-release-3.rst>`_
+* `Port buffers and hold margin, release-4 (stopped in detailed route) <2026-12-21-release-4.rst>`_
+* `Converged routing and clock leaves, release-6 <2026-12-21-release-6.rst>`_
 
-``signoff.csv`` is written by ``signoff run --record`` (release-3's run); the
-sign-off's record check compares later runs with it.
+``signoff.csv`` is written by ``signoff run --record`` (release-6's run on its
+final database after the hold ECO); the sign-off's record check compares later
+runs with it.
 
 ``layout_place_row12.png`` is the placement density of run place-2 with the
 macros of both engines, ``layout_grt_row12.png`` the global-routed block of run
-release-1, ``layout_grt_release3.png`` that of run release-3.
+release-1, ``layout_grt_release3.png`` and ``layout_grt_release6.png`` those of
+runs release-3 and release-6. Each was drawn by ``flow/scripts/layout_png.tcl``
+(``HB_PNG_DB``, ``HB_PNG_FILE``, ``openroad -gui`` with ``QT_QPA_PLATFORM=offscreen``).
 
 Since release-1 the RTL is frozen: it is the RTL of commit c49f286, which no
 report, review finding or failing test of the full pass asked to change.
