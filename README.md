@@ -70,7 +70,7 @@ run, where the lock check has no lock to compare and is N/A), by class:
 - layout: placement, macros, grid, routing (no violation), power (176.9 mW at SS) and ir (VDD 1.66% worst drop)
   pass; antenna N/A (the kit has no antenna rules).
 - decks: lvs (no short, no open) and drc (258 rules, no marker) pass.
-- timing: corners, parasitics, constrained, sdc, exceptions, electrical (worst slew 218.5 ps at SS against 250) and
+- timing: corners, parasitics, constrained, sdc, exceptions, electrical (worst slew 218.3 ps at SS against 250) and
   clocks (worst clock-pin slew 57.0 ps at TT against 60) pass; slack is open on the one hold item above, every
   setup item passes (worst +3.0 ps, TX at SS).
 - project: goals pass (238.88 Gb/s, 5 cycles); levels, faults, rebuilt and frozen N/A; record N/A in this run,
