@@ -109,8 +109,8 @@ Verilog 13, Python 3.11, and rumur for `make model`.
 
 A CI run took 23.5, 25.8 and 23.6 minutes on clean clones with an empty HOME (commits 57965f8, 352a951 and c5617c5,
 the last with coverage in the function half), most of it the flow (global placement alone about 7 minutes at 8
-threads); a dry run at 945227a, with the probe bench, took 23.4 minutes at the lowest priority beside release-6's
-global route.
+threads); dry runs at 945227a, with the probe bench, and at 5e05d7a took 23.4 and 22.7 minutes, the first at the
+lowest priority beside release-6's global route.
 
 `make signoff` from an empty build folder (release-6) takes about 3 hours on this machine: 21 minutes to detailed
 placement, then 2 hours 38 minutes from the restart at the tree step to the end of make's own sign-off (tree step 9
