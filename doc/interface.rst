@@ -660,8 +660,13 @@ accepts a transfer while the logic behind it is in reset.
      - first request accepted
      - sampled at edge 131, on the TX pins after edge 135
    * - rst_core_n
-     - RX lanes accept again
-     - within 4 rx_fclk cycles after edge 130
+     - last RX segment ignored
+     - rx_fclkN edge 2, counting rx_fclkN edges from the first after clk_core
+       edge 130
+   * - rst_core_n
+     - first RX segment accepted
+     - rx_fclkN edge 3 of that count (edge 4 when the ready synchronizer
+       resolves one edge late)
    * - rst_rxN_n
      - last segment ignored
      - rx_fclkN edge 2

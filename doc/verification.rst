@@ -105,14 +105,64 @@ less than 40 s.
        counts and cut-short frames
    * - ``+test=resets``
      - each reset alone in mid-traffic and at each step of a ring access, a
-       transfer at the first accepted edge and one a cycle earlier, and reset
-       values read back after a core reset
+       transfer at the first accepted edge and at the edges before it (see
+       `Reset edges`_), and reset values read back after a core reset
    * - ``+test=reseed``
      - loss and reacquire for every built polynomial at 1, 3, 4 and 16 bytes
    * - ``+test=phases +phase=250``, ``+test=phases +phase=700``
      - RX lanes at two phases against clk_core
    * - ``+test=saturation``
      - counters preset near their limits by ring writes, then saturated
+
+Reset edges
+-----------
+
+Each reset is asserted alone while requests run on both engines and a ring
+access is in flight. Edge 1 is the first edge of the port's clock at which the
+synchronized domain samples the pin high, and edge 0 the last at which the pin
+is low. A transfer is offered at every edge in the table, and the bench fails
+when an ignored one has any effect or a taken one differs from the reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Port
+     - Ignored
+     - Taken
+     - Effect checked
+   * - rst_core_n
+     - req0, req1
+     - every request sampled up to clk_core edge 130
+     - edge 131
+     - reset-state pattern on the TX pins after edge 135
+   * - rst_core_n
+     - rx0, rx1
+     - rx_fclk edge 2 after clk_core edge 130
+     - rx_fclk edge 3
+     - analyzer word after one clean segment
+   * - rst_core_n
+     - ring_in
+     - read whose last byte is sampled at ring_clk edge 1
+     - last byte at ring_clk edge 2
+     - reset word returned after the table initialization
+   * - rst_rx0_n, rst_rx1_n
+     - rx0, rx1
+     - rx_fclk edges 0, 1 and 2
+     - rx_fclk edge 3
+     - counters and analyzer word
+   * - rst_ring_n
+     - ring_in
+     - frame starting at ring_clk edge 3
+     - frame starting at edge 4, valid low at edge 3
+     - response frame
+
+The interface gives only a bound for the RX lanes after a core reset, so the
+bench checks the edge the RTL gives. The ready flag rises at clk_core edge 130,
+crosses a two-flop synchronizer on rx_fclk and then enables the capture of the
+next edge through accept_q, so the first rx_fclk edge after clk_core edge 130
+counts as edge 1 in that row. The ignored segments carry bit flips, so taking
+one of them shows in the counters or in the analyzer state.
 
 
 Unit tests
@@ -199,9 +249,12 @@ there must stand in ``signoff/pending`` under its own name.
        no synchronizer, and zeros, ones and random bits shifted at 10 ns come
        out after the traced length with the traced inversion, with no X
    * - four-state simulation (Icarus, ``make xcheck``)
-     - after the resets no control output (the valids, the forwarded clocks,
-       ``ring_out_valid``) and no field qualified by a valid is unknown, in a
-       run of 800 clk_core cycles on the RTL from X
+     - no control output (the valids, the forwarded clocks,
+       ``ring_out_valid``) and no field qualified by a valid is unknown on the
+       RTL from X, in 800 clk_core cycles after all resets are released
+       together and then in 400 cycles after each reset pin alone is asserted
+       for 40 cycles in mid-traffic and released, each of which must also show
+       TX segments on both lanes and a ring response
    * - per-lane report (``make lane-report``)
      - every RX capture flop has setup and hold slack, and every TX pin has
        setup and hold slack against its tx_fclk edge, for each lane at SS and

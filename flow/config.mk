@@ -55,6 +55,11 @@ export SYNTH_ARGS = -noabc -nofsm
 # floorplan
 export HB_UTILIZATION = 48
 export HB_ASPECT = 1.5
+# The outline was sized from the first synthesis area at 48% and froze with the
+# RTL (core 136.836 x 205.200 um), so it is now given. Computed from the area,
+# it grew by three sites once synthesis kept the RTL's state encoding (run
+# release-6, core 136.998 um wide).
+export HB_CORE_SIZE = 136.836 205.200
 export HB_MACRO_ARRANGEMENT ?= ROW12
 export HB_MACRO_CHANNEL = 2.5
 export IO_CONSTRAINTS = $(HB_SCRIPTS)/pins.tcl
@@ -116,9 +121,14 @@ export HB_CLOCK_LEAF_SLEW_PS = 45
 export HB_GRT_ADJUST = M2:0.45 M3:0.40 M5-M7:0.10
 export PRE_GLOBAL_ROUTE_TCL = $(HB_SCRIPTS)/groute_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HB_SCRIPTS)/groute_finish.tcl
-# Hold repair on the global routes aims further inside: in run release-3 two
-# scan inputs left at +5 ps here missed by 0.28 ps at FF on the extracted wires.
-export HB_GRT_HOLD_MARGIN = 8
+# Hold repair on the global routes aims further inside, by the spread of the
+# estimate against extraction. In run release-6, of the 18,494 endpoints within
+# 40 ps of hold at FF in either mode on both databases, the global-route slack
+# was higher than the extracted one by a median 0.8 ps, 7.6 ps at the 99th
+# percentile and 12.3 ps at the 99.9th, and at most 17.4 ps (SRAM write data;
+# register inputs at most 11.3 ps, output ports 2.6 ps). The margin is the
+# 99.9th percentile, rounded up, and the final hold ECO takes the tail.
+export HB_GRT_HOLD_MARGIN = 13
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # detailed route
@@ -149,7 +159,7 @@ export HB_HOLD_ECO_SETUP_MARGIN_PS = 3
 $(HB_RESULTS)/1_synth.odb: $(HB_SDC_FILE)
 $(HB_RESULTS)/1_2_yosys.v: $(call hb_stamp,synth,$(SYNTH_ARGS))
 $(HB_RESULTS)/2_1_floorplan.odb: $(HB_SCRIPTS)/floorplan.tcl $(HB_SCRIPTS)/scan_swap.tcl $(HB_SCRIPTS)/sync_stages.tcl \
-  $(call hb_stamp,floorplan,$(HB_UTILIZATION) $(HB_ASPECT) $(HB_DIE_MARGIN) $(ASAP7_USE_VT))
+  $(call hb_stamp,floorplan,$(HB_UTILIZATION) $(HB_ASPECT) $(HB_CORE_SIZE) $(HB_DIE_MARGIN) $(ASAP7_USE_VT))
 $(HB_RESULTS)/2_2_floorplan_macro.odb: \
   $(call hb_stamp,macro_place,$(HB_MACRO_ARRANGEMENT) $(HB_MACRO_CHANNEL) $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y))
 $(HB_RESULTS)/2_3_floorplan_tapcell.odb: \
@@ -164,10 +174,11 @@ $(HB_RESULTS)/4_1_cts.odb: $(HB_SCRIPTS)/cts_setup.tcl $(HB_SCRIPTS)/cts_finish.
   $(HB_SCRIPTS)/clock_procs.tcl $(HB_SCRIPTS)/sram_retap.tcl $(HB_SCRIPTS)/port_buffers.tcl $(HB_SCRIPTS)/clock_leaves.tcl \
   $(HB_SCRIPTS)/supply_connect.tcl $(HB_SDC_FILE) \
   $(call hb_stamp,cts,$(CTS_ARGS) $(HOLD_SLACK_MARGIN) $(SETUP_SLACK_MARGIN) $(HB_PORT_BUFFER_REACH_UM) $(HB_PORT_BUFFER_CELL) $(HB_CLOCK_LEAF_SLEW_PS))
-$(HB_RESULTS)/5_1_grt.odb: $(HB_SCRIPTS)/groute_setup.tcl $(HB_SCRIPTS)/groute_finish.tcl \
+$(HB_RESULTS)/5_1_grt.odb: $(HB_SCRIPTS)/groute_setup.tcl $(HB_SCRIPTS)/groute_finish.tcl $(HB_SDC_FILE) \
   $(call hb_stamp,global_route,$(HB_GRT_ADJUST) $(SLEW_MARGIN) $(HB_GRT_HOLD_MARGIN))
 $(HB_RESULTS)/5_2_route.odb: $(HB_SCRIPTS)/route_eco.tcl $(HB_SCRIPTS)/tx_eco.tcl $(HB_SCRIPTS)/report_setup.tcl \
+  $(HB_SCRIPTS)/eco_procs.tcl \
   $(HB_SDC_FILE) $(call hb_stamp,route,$(HB_ECO_MARGIN_PS) $(HB_ECO_HOLD_MARGIN_PS) $(DETAILED_ROUTE_END_ITERATION) $(SKIP_ANTENNA_REPAIR_POST_DRT))
-$(WORK_HOME)/logs/asap7/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(HB_SCRIPTS)/final_eco.tcl \
+$(WORK_HOME)/logs/asap7/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(HB_SCRIPTS)/final_eco.tcl $(HB_SCRIPTS)/eco_procs.tcl \
   $(HB_SCRIPTS)/hold_eco.tcl $(HB_SCRIPTS)/supply_rc.tcl $(HB_SCRIPTS)/report_setup.tcl $(HB_SDC_FILE) \
   $(call hb_stamp,final,$(HB_HOLD_ECO_MARGIN_PS) $(HB_HOLD_ECO_SETUP_MARGIN_PS))

@@ -49,5 +49,8 @@ checks-openroad = \
 vt-check:
 	@$(call checks-openroad,vt-check,flow/scripts/check_vt.tcl,^(SLVT|LVT|RVT|total) +[0-9]+ cells|^vt check (passed|failed))
 
+# outline frozen at RTL freeze
+util-check: export HB_FROZEN_CORE_UM ?= 136.836 205.200
+util-check: export HB_FROZEN_DIE_UM ?= 138.996 207.360
 util-check:
-	@$(call checks-openroad,util-check,flow/scripts/check_utilization.tcl,^(core|standard-cell|macro) area +[0-9.]+ um2|^utilization +[0-9.]+ %|^utilization check (passed|failed))
+	@$(call checks-openroad,util-check,flow/scripts/check_utilization.tcl,^(core|standard-cell|macro) area +[0-9.]+ um2|^(core|die) outline +[0-9.]+ x [0-9.]+ um|^utilization +[0-9.]+ %|^utilization check (passed|failed))

@@ -4,7 +4,8 @@ REPORTS_THREADS ?= 4
 REPORT_STAGES = 6_final 5_2_route 5_1_grt 4_1_cts
 REPORT_ODB ?= $(firstword $(wildcard $(foreach stage,$(REPORT_STAGES),$(HB_RESULTS)/$(HB_VARIANT)/$(stage).odb)))
 
-.PHONY: lane-report clock-report
+.PHONY: lane-report clock-report port-hold-report port-hold-func port-hold-shift hold-near-report \
+  hold-near-func hold-near-shift
 
 # Runs a report script on $(REPORT_ODB) in one session per corner, both corners
 # even when the first fails. Every line of a log must be an OpenROAD note or
@@ -40,3 +41,21 @@ lane-report:
 
 clock-report:
 	@$(call reports-openroad,clock,flow/scripts/clock_report.tcl,$(report-header)|^(clk_core|rx_fclk[01]|ring_clk) [a-z ]+$(report-value)(<= [0-9]+|info)(  missed)?$$|^clock report (passed|failed))
+
+# Scan port hold on the global routes, one mode a session. The bound lies above
+# the spread of the estimate against extraction found on a port path in run
+# release-6 (scan_in[6], 3.0 ps on the global routes and -2.6 ps on the
+# extracted wires at FF).
+port-hold-report: port-hold-func port-hold-shift
+port-hold-func port-hold-shift: REPORT_ODB = $(HB_RESULTS)/$(HB_VARIANT)/5_1_grt.odb
+port-hold-func port-hold-shift: export HB_PORT_HOLD_MARGIN_PS ?= 8
+port-hold-func port-hold-shift: port-hold-%:
+	@export HB_REPORT_MODE=$*; \
+	$(call reports-openroad,port-hold-$*,flow/scripts/port_hold.tcl,$(report-header)|^$* +scan_(in|out)\[[0-9]\] +-?[0-9]+\.[0-9] ps  >= [0-9.]+(  missed)?$$|^port-hold-$* report (passed|failed))
+
+# every endpoint within 3 ps of hold, listed for the run record
+hold-near-report: hold-near-func hold-near-shift
+hold-near-func hold-near-shift: export HB_HOLD_NEAR_PS ?= 3
+hold-near-func hold-near-shift: hold-near-%:
+	@export HB_REPORT_MODE=$*; \
+	$(call reports-openroad,hold-near-$*,flow/scripts/hold_near.tcl,$(report-header)|^$* +[0-9]+ endpoints under [0-9.]+ ps$$|^$* +-?[0-9]+\.[0-9]+ ps  [^ ]+ from [^ ]+$$|^hold-near-$* report passed)

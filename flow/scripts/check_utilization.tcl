@@ -60,6 +60,23 @@ puts [format "standard-cell area   %10.1f um2 (%d cells)" $cell_area $cells]
 puts [format "macro area           %10.1f um2 (%d macros)" $macro_area $macros]
 puts [format "utilization          %10.2f %%" $utilization]
 
+# outline frozen at RTL freeze
+set micron [$block getDbUnitsPerMicron]
+foreach {label box variable} [list core $core HB_FROZEN_CORE_UM die [$block getDieArea] HB_FROZEN_DIE_UM] {
+  if { ![info exists ::env($variable)] || [llength $::env($variable)] != 2 } {
+    puts "utilization check failed: $variable does not give the frozen $label width and height in um"
+    exit 1
+  }
+  lassign $::env($variable) width height
+  set measured [list [expr { double([$box dx]) / $micron }] [expr { double([$box dy]) / $micron }]]
+  puts [format "%-20s %10.3f x %.3f um" "$label outline" {*}$measured]
+  if { abs([lindex $measured 0] - $width) > 0.5 / $micron || abs([lindex $measured 1] - $height) > 0.5 / $micron } {
+    puts [format "utilization check failed: the $label outline is %.3f x %.3f um, not the frozen %s x %s um" \
+      {*}$measured $width $height]
+    exit 1
+  }
+}
+
 if { $unplaced > 0 } {
   puts "utilization check failed: $unplaced instances are not placed"
   exit 1

@@ -36,6 +36,22 @@ if { [info commands ::hb_stock_global_route] eq "" } {
   }
 }
 
+# Port budgets count from the register nearest each clock's mean arrival. The
+# tree step picks it on placement wires and writes it into the SDC, and on the
+# global routes it can sit well off the mean: in run release-6 the pick for
+# rx_fclk1 arrived 7.6 ps after the mean at FF, so the repair here judged
+# scan_in[6] 7 ps safer than sign-off did, left it at 3 ps on these routes,
+# and it missed hold by 2.6 ps on the extracted wires. The constraints are
+# read again before the timing repair, which picks the registers again.
+if { [info commands ::hb_stock_repair_timing_helper] eq "" } {
+  rename ::repair_timing_helper ::hb_stock_repair_timing_helper
+  proc ::repair_timing_helper { args } {
+    set ::clock_tree_built 1
+    uplevel #0 [list source $::env(HB_SDC_FILE)]
+    ::hb_stock_repair_timing_helper {*}$args
+  }
+}
+
 # hold repair on the global routes aims HB_GRT_HOLD_MARGIN inside (the stock
 # script reads HOLD_SLACK_MARGIN when it repairs)
 set ::env(HOLD_SLACK_MARGIN) $::env(HB_GRT_HOLD_MARGIN)

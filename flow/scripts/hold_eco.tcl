@@ -16,14 +16,8 @@ foreach variable {HB_ECO_PLAN HB_HOLD_ECO_MARGIN_PS HB_HOLD_ECO_SETUP_MARGIN_PS}
 # ring_clk has no common period with the core clocks
 suppress_message STA 1010
 
-set report [open $out/hold_eco_[string tolower $corner].txt w]
-proc note {line} {
-    puts $line
-    puts $::report $line
-}
-note "corner       $corner"
-note "database     $database"
-note "parasitics   $parasitics"
+source [file join [file dirname [info script]] eco_procs.tcl]
+report_open $out/hold_eco_[string tolower $corner].txt
 note [format "margins      hold %.1f ps at FF, setup %.1f ps at SS" \
     $::env(HB_HOLD_ECO_MARGIN_PS) $::env(HB_HOLD_ECO_SETUP_MARGIN_PS)]
 
@@ -36,26 +30,6 @@ proc worst {side} {
     return [expr {[tcl::mathfunc::min {*}[lmap path $paths { $path slack }]] * 1e12}]
 }
 
-# RVT twin of a standard cell, or nothing when there is none of the same outline
-proc slower {master} {
-    if {![regsub {_ASAP7_75t_(SL|L)$} [$master getName] {_ASAP7_75t_R} name]} {
-        return ""
-    }
-    set other [[ord::get_db] findMaster $name]
-    if {$other eq "NULL" || [$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
-        return ""
-    }
-    foreach mterm [$master getMTerms] {
-        if {[$other findMTerm [$mterm getName]] eq "NULL"} {
-            return ""
-        }
-    }
-    if {[llength [get_lib_cells -quiet */$name]] == 0} {
-        return ""
-    }
-    return $other
-}
-
 proc swap {name to} {
     replace_cell [get_cells $name] [lindex [get_lib_cells */$to] 0]
 }
@@ -64,11 +38,11 @@ set top [sta::top_instance]
 set plan {}
 
 if {$corner eq "FF"} {
-    set margin [expr {$::env(HB_HOLD_ECO_MARGIN_PS) * 1e-12}]
     note [format "before       hold %.1f ps" [worst min]]
     set tried {}
     for {set round 1} {$round <= 6} {incr round} {
-        set ends [sta::find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
+        # the bound is in the session's unit (ps), unlike the slacks of the paths
+        set ends [sta::find_timing_paths -path_delay min -slack_max $::env(HB_HOLD_ECO_MARGIN_PS) -group_path_count 100000 \
             -endpoint_path_count 1]
         if {![llength $ends]} {
             break
@@ -102,7 +76,7 @@ if {$corner eq "FF"} {
                     continue
                 }
                 dict set tried $name 1
-                set other [slower [$dbinst getMaster]]
+                set other [eco_twin [$dbinst getMaster] R]
                 if {$other eq ""} {
                     continue
                 }
@@ -120,7 +94,6 @@ if {$corner eq "FF"} {
     }
     note [format "after        hold %.1f ps, %d cells swapped" [worst min] [llength $plan]]
 } elseif {$corner eq "SS"} {
-    set margin [expr {$::env(HB_HOLD_ECO_SETUP_MARGIN_PS) * 1e-12}]
     note [format "before       setup %.1f ps" [worst max]]
     set file [open $::env(HB_ECO_PLAN)]
     set planned [split [string trim [read $file]] "\n"]
@@ -132,11 +105,12 @@ if {$corner eq "FF"} {
     set taken 0
     foreach line $planned {
         lassign [split $line " "] name from to
-        set worst_through 1.0
+        # pin slacks come in the session's unit (ps)
+        set worst_through 1e30
         foreach pin [get_pins -of_objects [get_cells $name]] {
             set worst_through [expr {min($worst_through, [get_property $pin slack_max])}]
         }
-        if {$worst_through < $margin} {
+        if {$worst_through < $::env(HB_HOLD_ECO_SETUP_MARGIN_PS)} {
             swap $name $from
             incr taken
         } else {
@@ -148,11 +122,7 @@ if {$corner eq "FF"} {
     stop "the ECO runs at FF, then at SS, not at $corner"
 }
 
-set file [open $::env(HB_ECO_PLAN) w]
-foreach item $plan {
-    puts $file [join $item " "]
-}
-close $file
+eco_write_plan $plan
 note "hold eco planned"
 close $report
 exit 0

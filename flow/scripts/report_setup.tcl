@@ -79,6 +79,24 @@ if {[file exists $spef]} {
     set parasitics "estimated from placement, no [file tail $spef] and no global routes found"
 }
 
-set ::env(SIGNOFF_MODE) func
+# one mode per session, func unless HB_REPORT_MODE names another
+set report_mode func
+if {[info exists ::env(HB_REPORT_MODE)] && $::env(HB_REPORT_MODE) ne ""} {
+    set report_mode $::env(HB_REPORT_MODE)
+}
+if {$report_mode ni {func shift}} {
+    stop "HB_REPORT_MODE is func or shift, not $report_mode"
+}
+set ::env(SIGNOFF_MODE) $report_mode
 set ::clock_tree_built 1
 source [file dirname [info script]]/../../constraints/hatchettite_bert.sdc
+
+# report file, opened with the session's header, which goes to the log as well
+proc report_open {path} {
+    set ::report [open $path w]
+    foreach {label value} [list corner $::corner database $::database parasitics $::parasitics] {
+        set line [format "%-12s %s" $label $value]
+        puts $line
+        puts $::report $line
+    }
+}

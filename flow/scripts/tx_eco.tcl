@@ -24,14 +24,8 @@ set margin [expr {$::env(HB_ECO_MARGIN_PS) * 1e-12}]
 # ring_clk has no common period with the core clocks, and no TX path involves it
 suppress_message STA 1010
 
-set report [open $out/tx_eco.txt w]
-proc note {line} {
-    puts $line
-    puts $::report $line
-}
-note "corner       $corner"
-note "database     $database"
-note "parasitics   $parasitics"
+source [file join [file dirname [info script]] eco_procs.tcl]
+report_open $out/tx_eco.txt
 note [format "margins      setup %.1f ps, hold %.1f ps" $::env(HB_ECO_MARGIN_PS) $::env(HB_ECO_HOLD_MARGIN_PS)]
 
 set ports [get_ports {tx0_* tx1_*}]
@@ -55,26 +49,6 @@ proc worst_slack {side} {
         stop "[llength $::ports] TX pins and $count timed $side ends"
     }
     return [expr {$worst * 1e12}]
-}
-
-# SLVT twin of a standard cell, or nothing when there is none of the same outline
-proc twin {master} {
-    if {![regsub {_ASAP7_75t_(L|R)$} [$master getName] {_ASAP7_75t_SL} name]} {
-        return ""
-    }
-    set other [[ord::get_db] findMaster $name]
-    if {$other eq "NULL" || [$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
-        return ""
-    }
-    foreach mterm [$master getMTerms] {
-        if {[$other findMTerm [$mterm getName]] eq "NULL"} {
-            return ""
-        }
-    }
-    if {[llength [get_lib_cells -quiet */$name]] == 0} {
-        return ""
-    }
-    return $other
 }
 
 # instances on a path's data side, from the port back to the launch flop
@@ -118,7 +92,7 @@ for {set round 1} {$round <= 8} {incr round} {
             if {[dict exists $tried $name]} {
                 continue
             }
-            set other [twin [$dbinst getMaster]]
+            set other [eco_twin [$dbinst getMaster] SL]
             if {$other eq ""} {
                 continue
             }
@@ -169,11 +143,7 @@ note [format "after        setup %.1f ps, hold %.1f ps, %d cells swapped" $setup
 report_checks -to $ports -path_delay max -format full_clock_expanded > $out/tx_eco_paths.rpt
 report_checks -to $ports -path_delay min -format full_clock_expanded >> $out/tx_eco_paths.rpt
 
-set file [open $::env(HB_ECO_PLAN) w]
-foreach item $plan {
-    puts $file [join $item " "]
-}
-close $file
+eco_write_plan $plan
 note "tx eco planned"
 close $report
 exit 0

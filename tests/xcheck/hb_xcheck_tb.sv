@@ -7,6 +7,8 @@ module hb_xcheck_tb;
   localparam int RESET_RING_CYCLES = 4;
   localparam int CHECK_CYCLES = 800;
   localparam int TRAFFIC_START = 2;
+  localparam int RESET_HOLD = 40;
+  localparam int PHASE_CYCLES = 400;
 
   logic         clk_core = 1'b0;
   logic         rx_fclk0 = 1'b0;
@@ -166,11 +168,13 @@ module hb_xcheck_tb;
   end
 
   // Requests start during table initialization, which must ignore them, and go on
-  // back to back over a few channels.
+  // back to back over a few channels until the last phase ends.
+  bit traffic = 1'b1;
+
   initial begin
     wait (checking);
     repeat (TRAFFIC_START) @(posedge clk_core);
-    for (int cycle = 0; cycle < CHECK_CYCLES - TRAFFIC_START - 20; cycle++) begin
+    for (int cycle = 0; traffic; cycle++) begin
       @(negedge clk_core);
       req0_valid = 1'b1;
       req0_channel = 9'(cycle % 3);
@@ -209,6 +213,47 @@ module hb_xcheck_tb;
     ring_send(8'b0001_1000, 9'd257);
   end
 
+  // Each pin alone is asserted off any clock edge in mid-traffic with a ring access in
+  // flight, then released, and a second access follows once the ring node is out of reset.
+  int phase_failures = 0;
+
+  task automatic set_reset(input int pin, input logic level);
+    case (pin)
+      0: rst_core_n = level;
+      1: rst_rx0_n = level;
+      2: rst_rx1_n = level;
+      default: rst_ring_n = level;
+    endcase
+  endtask
+
+  task automatic reset_alone(input int pin);
+    string names [4] = '{"rst_core_n", "rst_rx0_n", "rst_rx1_n", "rst_ring_n"};
+    int    tx0_start;
+    int    tx1_start;
+    int    ring_start;
+
+    fork
+      ring_send(8'b0001_1000, 9'(pin + 300));
+    join_none
+    repeat (3) @(posedge ring_clk);
+    #(0.37);
+    set_reset(pin, 1'b0);
+    repeat (RESET_HOLD) @(posedge clk_core);
+    #(0.37);
+    set_reset(pin, 1'b1);
+
+    tx0_start = tx_segments[0];
+    tx1_start = tx_segments[1];
+    ring_start = ring_bytes;
+    repeat (4) @(posedge ring_clk);
+    ring_send(8'b0000_0000, 9'(pin + 2));
+    repeat (PHASE_CYCLES) @(posedge clk_core);
+    $display("activity: after %s alone, tx segments %0d and %0d, ring bytes out %0d", names[pin],
+             tx_segments[0] - tx0_start, tx_segments[1] - tx1_start, ring_bytes - ring_start);
+    if (tx_segments[0] == tx0_start || tx_segments[1] == tx1_start || ring_bytes == ring_start)
+      phase_failures++;
+  endtask
+
   // reset sequence and run
   initial begin
     #(0.1);
@@ -226,16 +271,22 @@ module hb_xcheck_tb;
     check_outputs();
 
     repeat (CHECK_CYCLES) @(posedge clk_core);
-    #(0.2);
-    $display("activity: tx segments %0d and %0d, lop events %0d and %0d, ring bytes out %0d",
+    $display("activity: after all resets together, tx segments %0d and %0d, lop events %0d and %0d, ring bytes out %0d",
              tx_segments[0], tx_segments[1], lop_events[0], lop_events[1], ring_bytes);
+    for (int pin = 0; pin < 4; pin++)
+      reset_alone(pin);
+    traffic = 1'b0;
+    #(0.2);
+
     // an output that never went valid leaves its fields unchecked, so it fails the run
     if (failures > 0)
       $display("XCHECK FAIL %0d unknown samples", failures);
     else if (tx_segments[0] == 0 || tx_segments[1] == 0 || lop_events[0] == 0 || lop_events[1] == 0 || ring_bytes == 0)
       $display("XCHECK FAIL an output never went valid, so its fields were not checked");
+    else if (phase_failures > 0)
+      $display("XCHECK FAIL %0d of the resets alone were followed by no TX segment or ring byte", phase_failures);
     else
-      $display("XCHECK PASS after %0d clk_core cycles", CHECK_CYCLES);
+      $display("XCHECK PASS after all resets together and each reset alone");
     $finish;
   end
 
