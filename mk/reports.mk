@@ -36,8 +36,11 @@ reports-openroad = \
 report-header = ^(corner|database|parasitics) +[^ ]
 report-value = +-?[0-9]+(\.[0-9])? +(ps +)?
 
+# per-lane tables go to the hand-off views, one file a corner
+LANE_REPORT_DIR ?= $(VIEWS_BUILD)
+lane-report: export HB_LANE_REPORT_DIR = $(abspath $(LANE_REPORT_DIR))
 lane-report:
-	@$(call reports-openroad,lane,flow/scripts/lane_report.tcl,$(report-header)|^(rx|tx)[01] [a-z ]+$(report-value)(>= 0|= [0-9]+|info)(  missed)?$$|^lane report (passed|failed))
+	@$(call reports-openroad,lane,flow/scripts/lane_report.tcl,$(report-header)|^(rx|tx)[01] [a-z ]+$(report-value)(>= -?[0-9]+|<= [0-9]+|= [0-9]+|info)(  missed)?$$|^(rx|tx)[01]_[a-z]+(\[[0-9]+\])? +([^ ]+ +)?(-?[0-9]+\.[0-9]|-)( +(-?[0-9]+\.[0-9]|-)){3}  missed$$|^lane report (passed|failed))
 
 clock-report:
 	@$(call reports-openroad,clock,flow/scripts/clock_report.tcl,$(report-header)|^(clk_core|rx_fclk[01]|ring_clk) [a-z ]+$(report-value)(<= [0-9]+|info)(  missed)?$$|^clock report (passed|failed))

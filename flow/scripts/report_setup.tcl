@@ -24,13 +24,36 @@ if {![file readable $database]} {
 set out $::env(HB_REPORT_DIR)
 file mkdir $out
 
+# The kit's clock gates qualify the falling arc from CLK to GCLK with
+# (ENA) + (!ENA * SE). With scan_en held at 1 in mode shift the timer then
+# drops that arc, and every register behind a gate loses its clock, so the
+# sequential libraries are read from a copy without the condition.
+proc liberty_view {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    if {![regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
+        return $path
+    }
+    file mkdir $::out/liberty
+    set copy $::out/liberty/[file tail $path]
+    set file [open $copy w]
+    puts -nonewline $file $text
+    close $file
+    return $copy
+}
+
 # one corner per session, because a generated clock's latency would mix corners
 set kit $::env(FLOW_HOME)/platforms/asap7
 suppress_message STA 1212
 foreach vt {LVT RVT SLVT} {
     foreach pattern {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                      SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
-        read_liberty $kit/lib/NLDM/asap7sc7p5t_[format $pattern $vt $corner]
+        set library $kit/lib/NLDM/asap7sc7p5t_[format $pattern $vt $corner]
+        if {[string match SEQ_* $pattern]} {
+            set library [liberty_view $library]
+        }
+        read_liberty $library
     }
 }
 read_liberty $kit/lib/NLDM/fakeregfile_128x64.lib
