@@ -100,3 +100,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops by odb after synthesis and stitches eight chains, one clock domain each, so scan_en is held low in the functional comparison"
+
+# hand-off views, copied from build/views by make handoff
+[[rebuilt]]
+committed = "handoff/hatchettite_bert.lef"
+built = "build/views/hatchettite_bert.lef"
+
+[[rebuilt]]
+committed = "handoff/hatchettite_bert_*.lib"
+built = "build/views/hatchettite_bert_*.lib"
+
+[[rebuilt]]
+committed = "handoff/hatchettite_bert_*.sdc"
+built = "build/views/hatchettite_bert_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/hatchettite_bert_pins.txt"
+built = "build/views/hatchettite_bert_pins.txt"
+
+[[rebuilt]]
+committed = "handoff/hatchettite_bert_chains.txt"
+built = "build/views/hatchettite_bert_chains.txt"
