@@ -5,8 +5,10 @@ Hatchettite-BERT chip integration
 Hatchettite-BERT is delivered as a flat hard block with its lanes and request
 ports on the west edge, the alarms and the ring on the north edge, and the
 core clock, the resets other than rst_ring_n and the scan ports on the south
-edge. Its ports and their timing are specified in *Hatchettite-BERT
-interface*, which also serves as the interface sheet for the mapper.
+edge. Its ports and their functions are specified in *Hatchettite-BERT
+interface*, and the timing of every port group and clock pin at the block's
+pins, at SS and FF, is given in *Hatchettite-BERT interface timing*, the sheet
+for the mapper's owner.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +26,10 @@ interface*, which also serves as the interface sheet for the mapper.
    * - SDC
      - constraints for modes func and shift
    * - pin order
-     - order of the pins along each edge
+     - edge, position, layer and coordinates of every signal pin, in order
+       along each edge
+   * - scan chain order
+     - flops of each chain in shift order, with the chain's clock and length
    * - per-lane report
      - RX capture margins and TX skew of each lane at SS and FF
 
@@ -140,6 +145,145 @@ grid, mirrored placements included, or the reserved tracks will not line up.
 M1 to M6 are obstructed over the block.
 
 
+Liberty model
+=============
+
+The Liberty model has one cell, hatchettite_bert, with setup and hold arcs from
+each input to the clock pin that captures it and clock-to-output arcs from
+clk_core and ring_clk. It is written by OpenSTA from the final netlist and its
+SPEF, one corner to a session, at SS and at FF. The block's clock insertion
+delay is folded into every arc, so the chip times the block from its clock
+pins. The model is written without the SDC's driving cell, because the tool
+would add that cell's delay to every arc of a port, clock ports included, and
+the chip must set its own drivers on the block's inputs.
+
+OpenSTA writes the model with the derates set aside. The setup and hold arcs
+of the inputs are therefore worked out again from the derated paths, 5% on
+cells and nets and 10% on the SRAM macros, as the flat timing has them. The
+clock-to-output arcs carry no derate, and the chip's own derates apply to them
+as to any cell. The arcs of the four reset pins are bounds of set_max_delay and
+are left as OpenSTA writes them.
+
+The port budgets of *Hatchettite-BERT interface* count from the mean clock
+arrival at the block's registers. At the block's clock pins that arrival is as
+follows, in ps, for release-7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS early
+     - SS late
+     - FF early
+     - FF late
+   * - clk_core
+     - 250.2
+     - 287.3
+     - 160.6
+     - 183.6
+   * - rx_fclk0
+     - 116.1
+     - 138.9
+     - 70.2
+     - 82.4
+   * - rx_fclk1
+     - 120.1
+     - 143.8
+     - 73.6
+     - 86.5
+   * - ring_clk
+     - 121.4
+     - 139.8
+     - 76.2
+     - 87.3
+
+Against the block's clock pin, an input budget is the interface budget plus
+the late arrival for -max and plus the early arrival for -min. An output
+budget is the interface budget less the same arrivals.
+
+The model cannot express two interfaces. Both must be timed on the final
+netlist with its SPEF and the SDC of the mode:
+
+* TX data against tx_fclk0 and tx_fclk1. These are generated clocks on output
+  ports, and the model has no arc from clk_core to them, so the 70 ps window
+  around the falling edge of tx_fclk cannot be checked on the model.
+* Hold at the outputs. Each clock-to-output arc has one delay table, the late
+  one, so hold at the alarm, ring and scan outputs comes out optimistic on the
+  model, by 9 to 19 ps on release-6.
+
+``make views`` compares the model with the flat timing of the final database.
+The model is timed as the one cell of a wrapper netlist under the project SDC,
+with the budgets moved to the clock pins as above and the exceptions inside the
+block left out. The flat timing reads the final netlist with its SPEF under the
+same SDC. Each corner is timed in a session of its own. The worst setup and
+hold slack of every group of ports must agree within 5 ps, and the check fails
+on a group outside that tolerance or without a timed path.
+
+On release-7 the check fails at SS on two groups, hold of the RX lanes
+(+5.3 ps) and setup of the alarms (-5.1 ps), and passes at FF. The tolerance
+is unchanged at 5 ps. The differences are as follows (model less flat, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - request
+     - req0_*, req1_*
+     - +3.2
+     - -1.8
+     - +3.3
+     - -3.2
+   * - RX lanes
+     - rx0_*, rx1_*
+     - +0.3
+     - +5.3 (fails)
+     - +0.5
+     - +0.4
+   * - alarms
+     - lop0_*, lop1_*
+     - -5.1 (fails)
+     - not modelled
+     - -3.6
+     - not modelled
+   * - ring in
+     - ring_in_*
+     - +1.5
+     - -4.2
+     - -0.6
+     - -3.0
+   * - ring out
+     - ring_out_*
+     - -2.8
+     - not modelled
+     - -4.3
+     - not modelled
+   * - scan in
+     - scan_in[7:0]
+     - +2.9
+     - -1.8
+     - +3.3
+     - +1.9
+   * - scan out
+     - scan_out[7:0]
+     - -3.0
+     - not modelled
+     - -4.4
+     - not modelled
+
+At SS the model gives RX hold 5.3 ps more slack than the flat timing, which is
+optimistic, and alarm setup 5.1 ps less, which is pessimistic. The cause of
+these two differences has not been traced. The differences within the
+tolerance come from the ideal port edges with which the model is written. Note
+that a difference within the tolerance can still change the sign of a slack
+near zero. Figures of paths through the SRAM macros rest on their typical-only
+Liberty view and are estimates.
+
+
 Power
 =====
 
@@ -174,3 +318,8 @@ Chains 0 to 4 run on clk_core, chain 5 on rx_fclk0, chain 6 on rx_fclk1 and
 chain 7 on ring_clk, and no chain crosses a domain. The scan flop has only an
 inverting output, so data inverts at every stage. The order and length of each
 chain come with the hand-off. Synchronizer flops are not on any chain.
+
+The chain order has a ``chain`` line for each chain with its number, clock,
+length and ports, followed by a ``flop`` line for each flop in shift order,
+starting next to scan_in. The order is traced through the final netlist, hold
+buffers included, so it is the order of the layout.

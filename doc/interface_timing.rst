@@ -14,7 +14,7 @@ specified in *Hatchettite-BERT interface*, and the views handed to the chip in
 
 .. note::
 
-   Every figure is from run release-6, on its final database with parasitics
+   Every figure is from run release-7, on its final database with parasitics
    extracted from the detailed routes (6_final.spef), one corner and one mode
    a session, as written by ``make interface-report`` (mode func unless a
    table says shift). A later run replaces the figures with those of its own
@@ -50,7 +50,7 @@ allowance for jitter. Every figure assumes the driver and load given in
 
 A figure that rests on a path through a fakeregfile_128x64 is an estimate,
 because the register file has a typical view only. The report marks such a
-line ``estimate``, and the sheet marks the figure the same way. In release-6
+line ``estimate``, and the sheet marks the figure the same way. In release-7
 no path of any port group runs through a register file, so every figure below
 is from the SS and FF views of the cells.
 
@@ -79,36 +79,36 @@ register files.
      - FF max (ps)
    * - clk_core
      - 4,176
-     - 211.0
-     - 264.0
-     - 314.1
-     - 136.7
-     - 168.2
-     - 211.3
+     - 219.7
+     - 268.7
+     - 316.4
+     - 142.2
+     - 172.1
+     - 225.3
    * - rx_fclk0
      - 1,296
-     - 52.6
-     - 126.9
-     - 162.6
-     - 28.5
-     - 75.7
-     - 97.5
+     - 52.5
+     - 127.5
+     - 160.8
+     - 28.4
+     - 76.3
+     - 96.6
    * - rx_fclk1
      - 1,296
-     - 54.1
-     - 132.2
-     - 163.5
-     - 29.0
-     - 80.0
-     - 102.7
+     - 54.5
+     - 131.9
+     - 167.8
+     - 29.5
+     - 80.1
+     - 107.4
    * - ring_clk
      - 343
-     - 119.1
-     - 133.5
-     - 154.0
-     - 73.3
-     - 83.5
-     - 97.3
+     - 115.1
+     - 130.6
+     - 149.1
+     - 71.2
+     - 81.8
+     - 95.4
 
 The capture flops of each RX lane sit on four buffers next to the rx_fclk pin,
 so the RX window is taken on a much shorter insertion than the mean of the
@@ -127,15 +127,15 @@ clk_core pin to the falling edge at the tx_fclk pin.
      - FF min (ps)
      - FF max (ps)
    * - tx_fclk0
-     - 332.5
-     - 384.4
-     - 204.3
-     - 235.3
+     - 377.1
+     - 436.1
+     - 241.3
+     - 278.3
    * - tx_fclk1
-     - 345.4
-     - 398.5
-     - 214.9
-     - 247.5
+     - 346.1
+     - 399.5
+     - 212.2
+     - 244.5
 
 
 RX lanes
@@ -157,28 +157,28 @@ setup and 170 ps of hold in every row.
      - Hold margin (ps)
    * - rx0
      - SS
-     - 16.9
-     - 62.9
-     - 153.1
-     - 107.1
+     - 17.0
+     - 63.9
+     - 153.0
+     - 106.1
    * - rx0
      - FF
-     - 20.5
-     - 43.0
-     - 149.5
-     - 127.0
+     - 20.6
+     - 43.6
+     - 149.4
+     - 126.4
    * - rx1
      - SS
-     - 15.6
-     - 67.5
-     - 154.4
-     - 102.5
+     - 14.9
+     - 69.0
+     - 155.1
+     - 101.0
    * - rx1
      - FF
-     - 20.0
-     - 46.0
-     - 150.0
-     - 124.0
+     - 19.4
+     - 46.9
+     - 150.6
+     - 123.1
 
 The figures are the worst over the lane's 142 pins. The margins are what the
 chip's route may spend on skew between a lane and its rx_fclk. Data that
@@ -206,28 +206,28 @@ path's pessimism removed, so they are smaller than 70 ps less the change.
      - Hold margin (ps)
    * - tx0
      - SS
-     - -18.2
-     - 31.6
+     - -26.0
+     - 32.8
      - 3.0
-     - 30.6
+     - 20.4
    * - tx0
      - FF
-     - -6.4
-     - 21.9
-     - 14.0
-     - 47.1
+     - -12.2
+     - 22.8
+     - 12.3
+     - 38.9
    * - tx1
      - SS
-     - -33.9
-     - 28.6
-     - 3.5
-     - 14.2
+     - -23.0
+     - 29.0
+     - 3.1
+     - 26.1
    * - tx1
      - FF
-     - -20.0
-     - 18.5
-     - 16.7
-     - 33.2
+     - -6.6
+     - 24.2
+     - 12.0
+     - 50.5
 
 The mapper samples on the rising edge of tx_fclk, half a period (535.8 ps)
 after the falling edge. At the block's pins that leaves half a period less the
@@ -257,42 +257,43 @@ early clock, which is the given setup and hold below.
      - Hold margin (ps)
    * - req0
      - SS
-     - 269.2
-     - -30.4
-     - 299.6
-     - 245.6
-     - 186.3
-     - 59.3
+     - 264.4
+     - 23.2
+     - 241.2
+     - 250.2
+     - 143.5
+     - 106.7
    * - req0
      - FF
-     - 372.0
-     - -46.2
-     - 418.2
-     - 156.8
-     - 144.3
-     - 12.5
+     - 368.0
+     - -32.5
+     - 400.5
+     - 160.6
+     - 137.5
+     - 23.1
    * - req1
      - SS
-     - 269.2
-     - -19.2
-     - 288.4
-     - 245.6
-     - 182.9
-     - 62.7
+     - 264.4
+     - -22.5
+     - 286.9
+     - 250.2
+     - 171.7
+     - 78.5
    * - req1
      - FF
-     - 372.0
-     - -44.5
-     - 416.5
-     - 156.8
-     - 143.2
-     - 13.6
+     - 368.0
+     - -45.4
+     - 413.4
+     - 160.6
+     - 139.5
+     - 21.1
 
 Against the clk_core pin the block needs each request from the setup need
-(negative, so after the edge) to the hold need after the edge. Hold at FF is
-the narrow side, and the chip must keep the mapper's earliest change at the
-block's pins later than the hold need, with its own clk_core skew between the
-mapper and the block's clk_core pin counted in.
+before the edge (after the edge where the need is negative) to the hold need
+after the edge. Hold at FF is the narrow side, and the chip must keep the
+mapper's earliest change at the block's pins later than the hold need, with
+its own clk_core skew between the mapper and the block's clk_core pin counted
+in.
 
 
 Alarms
@@ -312,28 +313,28 @@ The loss-of-pattern alarms leave on the north edge with an output budget of
      - Hold margin (ps)
    * - lop0
      - SS
-     - 377.0
-     - 474.4
-     - 424.8
-     - 123.4
+     - 392.2
+     - 512.2
+     - 391.8
+     - 133.9
    * - lop0
      - FF
-     - 228.5
-     - 284.1
-     - 512.3
-     - 63.7
+     - 237.8
+     - 302.7
+     - 497.6
+     - 69.1
    * - lop1
      - SS
-     - 425.1
-     - 544.8
-     - 354.4
-     - 171.6
+     - 452.3
+     - 564.5
+     - 339.4
+     - 194.1
    * - lop1
      - FF
-     - 258.4
-     - 342.3
-     - 454.1
-     - 93.6
+     - 275.7
+     - 352.7
+     - 447.6
+     - 107.0
 
 
 Ring
@@ -355,20 +356,20 @@ The inputs are stated like the request ports, the outputs like the alarms.
      - Hold margin (ps)
    * - ring_in
      - SS
-     - 4,257.4
-     - 645.3
-     - 3,612.1
-     - 124.4
-     - 97.5
-     - 26.9
+     - 4,260.2
+     - 618.2
+     - 3,642.0
+     - 121.4
+     - 95.0
+     - 26.4
    * - ring_in
      - FF
-     - 4,311.0
-     - 349.7
-     - 3,961.3
-     - 77.8
-     - 71.1
-     - 6.7
+     - 4,312.7
+     - 324.2
+     - 3,988.5
+     - 76.2
+     - 69.2
+     - 7.0
 
 .. list-table::
    :header-rows: 1
@@ -381,16 +382,16 @@ The inputs are stated like the request ports, the outputs like the alarms.
      - Hold margin (ps)
    * - ring_out
      - SS
-     - 310.6
-     - 395.8
-     - 4,121.9
-     - 178.1
+     - 313.2
+     - 397.0
+     - 4,117.8
+     - 183.8
    * - ring_out
      - FF
-     - 176.4
-     - 222.0
-     - 4,242.1
-     - 90.6
+     - 178.1
+     - 225.0
+     - 4,237.3
+     - 93.9
 
 
 Scan ports
@@ -419,131 +420,131 @@ shift), and it must change only while the clocks are stopped.
    * - scan_in[0]
      - clk_core
      - SS
-     - -51.6
-     - 6,769.1
-     - 245.6
-     - 162.7
-     - 82.9
+     - -16.9
+     - 6,729.6
+     - 250.2
+     - 146.9
+     - 103.3
    * - scan_in[0]
      - clk_core
      - FF
-     - -59.5
+     - -46.9
+     - 6,863.3
+     - 160.6
+     - 133.5
+     - 27.1
+   * - scan_in[1]
+     - clk_core
+     - SS
+     - -59.4
+     - 6,772.1
+     - 250.2
+     - 177.2
+     - 73.0
+   * - scan_in[1]
+     - clk_core
+     - FF
+     - -51.8
+     - 6,868.2
+     - 160.6
+     - 129.0
+     - 31.6
+   * - scan_in[2]
+     - clk_core
+     - SS
+     - -100.9
+     - 6,813.6
+     - 250.2
+     - 214.3
+     - 35.9
+   * - scan_in[2]
+     - clk_core
+     - FF
+     - -63.4
      - 6,879.8
-     - 156.8
-     - 139.2
-     - 17.6
-   * - scan_in[1]
-     - clk_core
-     - SS
-     - -83.6
-     - 6,801.1
-     - 245.6
-     - 200.6
-     - 45.0
-   * - scan_in[1]
-     - clk_core
-     - FF
-     - -64.3
-     - 6,884.6
-     - 156.8
-     - 143.8
-     - 13.0
-   * - scan_in[2]
-     - clk_core
-     - SS
-     - -68.7
-     - 6,786.2
-     - 245.6
-     - 185.5
-     - 60.1
-   * - scan_in[2]
-     - clk_core
-     - FF
-     - -43.6
-     - 6,863.9
-     - 156.8
-     - 122.5
-     - 34.3
+     - 160.6
+     - 141.0
+     - 19.6
    * - scan_in[3]
      - clk_core
      - SS
-     - -92.1
-     - 6,809.6
-     - 245.6
-     - 205.9
-     - 39.7
+     - -93.1
+     - 6,805.8
+     - 250.2
+     - 208.9
+     - 41.3
    * - scan_in[3]
      - clk_core
      - FF
-     - -58.4
-     - 6,878.7
-     - 156.8
-     - 137.0
-     - 19.8
+     - -60.9
+     - 6,877.3
+     - 160.6
+     - 138.8
+     - 21.8
    * - scan_in[4]
      - clk_core
      - SS
-     - -66.2
-     - 6,783.7
-     - 245.6
-     - 181.5
-     - 64.1
+     - -82.9
+     - 6,795.6
+     - 250.2
+     - 196.8
+     - 53.4
    * - scan_in[4]
      - clk_core
      - FF
-     - -39.9
-     - 6,860.2
-     - 156.8
-     - 119.2
-     - 37.6
+     - -53.2
+     - 6,869.6
+     - 160.6
+     - 133.5
+     - 27.1
    * - scan_in[5]
      - rx_fclk0
      - SS
-     - -0.8
-     - 6,862.5
-     - 115.5
-     - 99.5
-     - 16.0
+     - 35.2
+     - 6,825.9
+     - 116.1
+     - 69.3
+     - 46.8
    * - scan_in[5]
      - rx_fclk0
      - FF
-     - 8.9
-     - 6,909.3
-     - 69.7
-     - 60.4
-     - 9.3
+     - 14.0
+     - 6,903.6
+     - 70.2
+     - 56.1
+     - 14.1
    * - scan_in[6]
      - rx_fclk1
      - SS
-     - -11.5
-     - 6,867.6
-     - 120.6
-     - 110.0
-     - 10.6
+     - 22.6
+     - 6,833.6
+     - 120.1
+     - 78.1
+     - 42.0
    * - scan_in[6]
      - rx_fclk1
      - FF
-     - -8.3
-     - 6,922.1
-     - 73.8
-     - 76.4
-     - -2.6
+     - 8.8
+     - 6,904.7
+     - 73.6
+     - 60.9
+     - 12.7
    * - scan_in[7]
      - ring_clk
      - SS
-     - 75.1
-     - 6,782.3
-     - 124.4
-     - 20.3
-     - 104.1
+     - 68.1
+     - 6,792.1
+     - 121.4
+     - 25.8
+     - 95.6
    * - scan_in[7]
      - ring_clk
      - FF
-     - 57.4
-     - 6,853.6
-     - 77.8
-     - 15.9
-     - 61.9
+     - 51.9
+     - 6,860.8
+     - 76.2
+     - 20.5
+     - 55.7
 
 .. list-table::
    :header-rows: 1
@@ -558,120 +559,119 @@ shift), and it must change only while the clocks are stopped.
    * - scan_out[0]
      - clk_core
      - SS
-     - 493.0
-     - 573.3
-     - 6,684.2
-     - 239.5
+     - 478.4
+     - 558.8
+     - 6,703.5
+     - 220.1
    * - scan_out[0]
      - clk_core
      - FF
-     - 305.1
-     - 353.6
-     - 6,801.1
-     - 140.3
+     - 293.5
+     - 338.1
+     - 6,820.5
+     - 124.9
    * - scan_out[1]
      - clk_core
      - SS
-     - 469.0
-     - 542.2
-     - 6,715.3
-     - 215.5
+     - 472.3
+     - 547.4
+     - 6,714.9
+     - 214.1
    * - scan_out[1]
      - clk_core
      - FF
-     - 281.2
-     - 323.4
-     - 6,831.3
-     - 116.4
+     - 286.2
+     - 329.0
+     - 6,829.7
+     - 117.5
    * - scan_out[2]
      - clk_core
      - SS
-     - 536.5
-     - 615.5
-     - 6,642.0
-     - 283.0
+     - 474.3
+     - 548.6
+     - 6,713.6
+     - 216.0
    * - scan_out[2]
      - clk_core
      - FF
-     - 314.0
-     - 363.5
-     - 6,791.1
-     - 149.2
+     - 285.3
+     - 328.9
+     - 6,829.8
+     - 116.7
    * - scan_out[3]
      - clk_core
      - SS
-     - 549.4
-     - 636.9
-     - 6,620.6
-     - 295.8
+     - 555.0
+     - 644.3
+     - 6,618.0
+     - 296.8
    * - scan_out[3]
      - clk_core
      - FF
-     - 329.8
-     - 384.3
-     - 6,770.4
-     - 164.9
+     - 331.0
+     - 385.8
+     - 6,772.8
+     - 162.4
    * - scan_out[4]
      - clk_core
      - SS
-     - 527.7
-     - 618.1
-     - 6,639.4
-     - 274.1
+     - 535.2
+     - 625.4
+     - 6,636.9
+     - 277.0
    * - scan_out[4]
      - clk_core
      - FF
-     - 325.0
-     - 378.5
-     - 6,776.2
-     - 160.2
+     - 329.6
+     - 383.9
+     - 6,774.8
+     - 161.0
    * - scan_out[5]
      - rx_fclk0
      - SS
-     - 357.9
-     - 421.4
-     - 6,691.9
-     - 234.4
+     - 363.1
+     - 429.5
+     - 6,684.4
+     - 239.0
    * - scan_out[5]
      - rx_fclk0
      - FF
-     - 210.5
-     - 247.1
-     - 6,809.7
-     - 132.8
+     - 212.9
+     - 250.5
+     - 6,806.9
+     - 134.7
    * - scan_out[6]
      - rx_fclk1
      - SS
-     - 340.4
-     - 405.5
-     - 6,713.4
-     - 211.8
+     - 352.4
+     - 421.2
+     - 6,697.6
+     - 224.2
    * - scan_out[6]
      - rx_fclk1
      - FF
-     - 200.7
-     - 234.7
-     - 6,826.5
-     - 119.0
+     - 209.9
+     - 246.8
+     - 6,814.7
+     - 128.3
    * - scan_out[7]
      - ring_clk
      - SS
-     - 380.6
-     - 450.0
-     - 6,667.6
-     - 248.2
+     - 442.1
+     - 515.0
+     - 6,599.8
+     - 312.8
    * - scan_out[7]
      - ring_clk
      - FF
-     - 229.9
-     - 268.8
-     - 6,795.2
-     - 144.1
+     - 258.3
+     - 302.7
+     - 6,759.6
+     - 174.1
 
-Hold of scan_in[6] at FF is 2.6 ps short, which the report marks ``short``.
-It is the open hold item of release-6's sign-off, and the tester must hold
-that input longer than the hold need until it is mended. The slews and loads
-of the scan pins are in the shift reports.
+No scan margin is short at either corner, the least being hold of
+scan_in[6] at FF with 12.7 ps. The slews and loads of the scan pins are in
+the shift reports.
 
 
 Drive, load and the route
@@ -693,30 +693,30 @@ the group.
      - SS load (fF)
      - FF load (fF)
    * - rx0
+     - 16.7
+     - 7.5
+     - 1.4
+     - 1.5
+   * - rx1
      - 16.0
      - 7.2
      - 1.1
-     - 1.1
-   * - rx1
-     - 16.4
-     - 7.4
      - 1.2
-     - 1.3
    * - req0
-     - 17.6
-     - 8.0
-     - 1.8
-     - 1.8
+     - 16.5
+     - 7.4
+     - 1.3
+     - 1.4
    * - req1
-     - 23.7
-     - 11.3
-     - 3.8
-     - 3.9
+     - 17.7
+     - 8.1
+     - 1.9
+     - 1.9
    * - ring_in
-     - 65.1
-     - 31.1
-     - 16.8
-     - 16.9
+     - 68.8
+     - 33.9
+     - 18.2
+     - 18.3
 
 .. list-table::
    :header-rows: 1
@@ -726,24 +726,24 @@ the group.
      - FF slew (ps)
      - Drivers at the pins
    * - tx0
-     - 26.7
-     - 14.7
+     - 26.3
+     - 14.3
      - BUFx2_ASAP7_75t_L, BUFx2_ASAP7_75t_SL
    * - tx1
-     - 25.6
-     - 14.0
+     - 26.2
+     - 14.4
      - BUFx2_ASAP7_75t_L, BUFx2_ASAP7_75t_SL
    * - lop0
-     - 59.7
-     - 36.0
+     - 91.2
+     - 60.4
      - BUFx2_ASAP7_75t_L, BUFx4_ASAP7_75t_L
    * - lop1
-     - 61.1
-     - 42.1
+     - 54.0
+     - 32.5
      - BUFx2_ASAP7_75t_L, BUFx4_ASAP7_75t_L
    * - ring_out
-     - 46.2
-     - 31.3
+     - 79.2
+     - 61.8
      - BUFx4_ASAP7_75t_L
 
 A 1 mm route is far heavier than the 4 fF load and far slower than a
@@ -770,10 +770,10 @@ as *Hatchettite-BERT chip integration* describes for the ring chain.
 What was run
 ============
 
-``make interface-report`` was run on release-6's final database with its
+``make interface-report`` was run on release-7's final database with its
 extracted SPEF, at SS and FF, in modes func and shift, four sessions in all.
-Both modes passed, the shift report with the one short margin above. On a
-copy of the database with the load of rx1_data[3] disconnected the report
-failed, naming that pin as having no path. The typical corner was not run. The chip's route, the mapper's own timing and
-the chip's clk_core skew between the two blocks were not analysed, and the
-figures stand on the assumed driver and load only.
+Both modes passed with no margin short and no figure marked ``estimate``. The
+report's failure on a port without a path was not exercised again on this
+database. The typical corner was not run. The chip's route, the mapper's own
+timing and the chip's clk_core skew between the two blocks were not analysed,
+and the figures stand on the assumed driver and load only.

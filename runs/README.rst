@@ -132,7 +132,7 @@ one corner a session. Area is the core.
      - TX +28.8 / +17.0 at SS (lane report)
      - 0
      - 13,278 after iteration 0
-     - 136.836 x 205.200
+     - 136.998 x 205.200 (not measured; the synthesis of release-6)
    * - release-6, clean clone
      - fbc048f, restarted at the tree step at 0f5c81d and at the final report at 9b389a7
      - final database, GDS, views and a full sign-off run, router converged
@@ -141,7 +141,7 @@ one corner a session. Area is the core.
      - -2.6 at FF on one scan input (signoff, after the hold ECO)
      - 0
      - 0 after iteration 6
-     - 136.836 x 205.200
+     - 136.998 x 205.200 (grown by three sites from the synthesis area)
    * - dbb80, tree with -distance_between_buffers 80 on release-6's placement
      - 0f5c81d's tree step, 4 threads
      - global route
@@ -150,7 +150,7 @@ one corner a session. Area is the core.
      - TX +30.5 / +19.7 at SS
      - 0
      -
-     - 136.836 x 205.200
+     - 136.998 x 205.200
    * - dia40, tree with -sink_clustering_max_diameter 40 on release-6's placement
      - 0f5c81d's tree step, 4 threads
      - global route
@@ -159,7 +159,16 @@ one corner a session. Area is the core.
      - TX +24.2 / +33.8 at SS
      - 0
      -
-     - 136.836 x 205.200
+     - 136.998 x 205.200
+   * - release-7, clean clone beside the lock
+     - dea42d1
+     - final database, GDS, views and full sign-off runs, no restart
+     - +3.0 (signoff, TX at SS after the route-stage ECO); RX +153.0 (lane report)
+     -
+     - +5.5 at FF (signoff, SRAM write data); no endpoint within 3 ps
+     - 0
+     - 0 after iteration 6
+     - 136.836 x 205.200 (frozen)
 
 Records:
 
@@ -176,16 +185,18 @@ Records:
 * `SRAM clock taps and a routed database, release-3 <2026-12-21-release-3.rst>`_
 * `Port buffers and hold margin, release-4 (stopped in detailed route) <2026-12-21-release-4.rst>`_
 * `Converged routing and clock leaves, release-6 <2026-12-21-release-6.rst>`_
+* `Port budgets at global route and the hold margin from the measured spread, release-7 <2026-12-21-release-7.rst>`_
 
-``signoff.csv`` is written by ``signoff run --record`` (release-6's run on its
-final database after the hold ECO); the sign-off's record check compares later
-runs with it.
+``signoff.csv`` is written by ``signoff run --record`` (release-7's run on its
+final database); the sign-off's record check compares later runs with it.
 
 ``layout_place_row12.png`` is the placement density of run place-2 with the
 macros of both engines, ``layout_grt_row12.png`` the global-routed block of run
 release-1, ``layout_grt_release3.png`` and ``layout_grt_release6.png`` those of
 runs release-3 and release-6. Each was drawn by ``flow/scripts/layout_png.tcl``
 (``HB_PNG_DB``, ``HB_PNG_FILE``, ``openroad -gui`` with ``QT_QPA_PLATFORM=offscreen``).
+``layout_final_release7.png``, the final routed database of release-7, was
+drawn by ``make layout-picture`` (flow/scripts/layout_final.tcl).
 
 Since release-1 the RTL is frozen: it is the RTL of commit c49f286, which no
 report, review finding or failing test of the full pass asked to change.

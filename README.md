@@ -8,90 +8,99 @@ two-port fakeregfile_128x64 SRAMs. RX lanes arrive with their own forwarded cloc
 FIFOs, TX lanes leave with tx_fclk, and setup and counter reads go over a byte-wide register ring. The block is built
 flat in ASAP7 with OpenROAD-flow-scripts and the project's own Tcl and Python hooks.
 
-![placement density after global route](runs/layout_grt_release6.png)
+![final routed layout of release-7](runs/layout_final_release7.png)
 
-The picture is the placement density of run release-6 after the clock tree and global route (drawn by
-flow/scripts/layout_png.tcl, see runs/): engine 0's twelve macros along the north edge, engine 1's along the south
-edge, pins facing west toward the logic and the lanes on the west edge. At a placement density of 0.46 the logic
-fills the band between the macro rows but for a strip along the east edge.
+The picture is the final routed database of run release-7 (M4 and M5 wires over the cells and macros, drawn by
+`make layout-picture`): engine 0's twelve macros along the north edge, engine 1's along the south edge, pins facing
+west toward the logic, and the lanes on the west edge.
 
 ## Targets and results
 
-Figures come from run release-6 (`make signoff` on a clean clone of commit fbc048f, restarted at the tree step at
-commit 0f5c81d and at the final report at commit 9b389a7; run record *Converged routing and clock leaves,
-release-6*) on its final database, with parasitics extracted from the detailed routes (6_final.spef), at SS and FF
-one corner a session with 5% derates and 25/8 ps uncertainty, unless the row says otherwise.
+Figures come from run release-7 (`make signoff` on a clean clone of commit dea42d1 beside the locked limits, from an
+empty build folder, with no restart; run record *Port budgets at global route and the hold margin from the measured
+spread, release-7*) on its final database, with parasitics extracted from the detailed routes (6_final.spef), at SS
+and FF one corner a session with 5% derates and 25/8 ps uncertainty, unless the row says otherwise.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| throughput, both engines | 238.8 Gb/s | 238.88 Gb/s | release-6, signoff bench |
-| request pins to TX pins | same for every segment, at most 5 cycles | 5 cycles, every segment | release-6, signoff bench |
-| cells | about 50,000, POLY_COUNT 4 to 6 | 50,248 at synthesis (24 macros included); 52,842 standard cells in the final database, 2,264 of them hold buffers | release-6, `make util-check` |
-| outline | about 3:2, west edge long, 48% | core 136.836 x 205.200 um, die 138.996 x 207.360 um; 49.15% in the final database | release-6, `make util-check` |
-| SLVT share | at most 28% of cells | 13.17% | release-6, `make vt-check` |
-| clk_core insertion and skew | 350 ps, 80 ps at SS | 211.0 to 314.1 ps, skew 71.8 ps (at FF 136.7 to 211.3 ps, skew 55.2 ps) | release-6, `make clock-report` |
-| rx_fclk insertion and skew over the capture flops | 120 ps, 30 ps at SS | 69.2 / 73.1 ps, skew 4.6 / 6.9 ps | release-6, `make clock-report` |
-| clock-pin slew | 60 ps at TT | 57.0 ps worst, none of 7,063 register clock pins over | release-6, signoff clocks |
-| RX capture margins | setup and hold slack at SS and FF | setup +153.1 / +154.4 ps, hold +107.1 / +102.5 ps at SS; +149.5 / +150.0 and +127.0 / +124.0 ps at FF | release-6, `make lane-report` |
-| TX data-to-clock skew | within 70 ps of tx_fclk's falling edge | pins -18.2 to +31.6 ps (tx0), -33.9 to +28.6 ps (tx1) at SS, setup slack +3.0 / +3.5 ps after the route-stage ECO (19 cells to SLVT), hold +30.6 / +14.2 ps; at FF setup +14.0 / +16.7 ps, hold +47.1 / +33.2 ps | release-6, `make lane-report` |
-| setup and hold | no negative slack in either mode | setup +3.0 ps worst (TX at SS); hold -2.6 ps at FF on one scan input (scan_in[6]) in both modes, every other of 15,620 endpoints met | release-6, signoff slack |
-| scan | eight chains by clock domain, none ending on a synchronizer | 819 to 1,282 flops; all eight pass `make scan-sim` on the final netlist | release-6 |
-| detailed routing | no violation | none, after seven iterations (13,413 after the first) | release-6, signoff routing |
-| M7 reservation in the LEF | reserved third open, own tracks obstructed | passes on the final database's LEF | release-6, `make views-lef-check` |
-| static IR drop | 2.5% per rail | VDD 1.66% worst (10.5 mV), at 176.9 mW | release-6, signoff ir and power |
-| function | bench, coverage 90% of lines and branches, mutants | 17 of 17 runs pass; lines 98.4%, branches 96.9%; mutants 30 of 30 and 19 of 20 in control logic, one survivor | release-6, signoff bench, coverage and mutants |
+| throughput, both engines | 238.8 Gb/s | 238.88 Gb/s | release-7, signoff bench |
+| request pins to TX pins | same for every segment, at most 5 cycles | 5 cycles, every segment | release-7, signoff bench |
+| cells | about 50,000, POLY_COUNT 4 to 6 | 50,248 at synthesis (24 macros included); 54,736 standard cells in the final database | release-7, `make util-check` |
+| outline | about 3:2, west edge long, 48%, frozen at RTL freeze | core 136.836 x 205.200 um, die 138.996 x 207.360 um (28,822.2 um2), as frozen; 49.72% in the final database | release-7, `make util-check`, signoff goals |
+| SLVT share | at most 28% of cells | 12.91% | release-7, `make vt-check` |
+| clk_core insertion and skew | 350 ps, 80 ps at SS | 219.7 to 316.4 ps, skew 68.1 ps (at FF 142.2 to 225.3 ps, skew 62.8 ps) | release-7, `make clock-report` |
+| rx_fclk insertion and skew over the capture flops | 120 ps, 30 ps at SS | 69.8 / 73.5 ps, skew 5.5 / 7.1 ps (at FF 39.5 / 42.2 ps, skew 5.6 / 7.2 ps) | release-7, `make clock-report` |
+| clock-pin slew | 60 ps at TT | 56.8 ps worst, none of 7,063 register clock pins over | release-7, signoff clocks |
+| RX capture margins | setup and hold slack at SS and FF | setup +153.0 / +155.1 ps, hold +106.1 / +101.0 ps at SS; +149.4 / +150.6 and +126.4 / +123.1 ps at FF | release-7, `make lane-report` at 3716f87 |
+| TX data-to-clock skew | within 70 ps of tx_fclk's falling edge | pins -26.0 to +32.8 ps (tx0), -23.0 to +29.0 ps (tx1) at SS, setup slack +3.0 / +3.1 ps after the route-stage ECO (72 cells to SLVT), hold +20.4 / +26.1 ps; at FF setup +12.3 / +12.0 ps, hold +38.9 / +50.5 ps | release-7, `make lane-report` at 3716f87 |
+| setup and hold | no negative slack in either mode | setup +3.0 ps worst (TX at SS), hold +5.5 ps worst (SRAM write data at FF), in both modes; no endpoint within 3 ps of hold | release-7, signoff slack, `make hold-near-report` |
+| scan port hold at global route | every scan port with margin, one corner loaded at FF, both modes | +16.0 ps worst (scan_in[2]), scan_in[6] +26.8 ps (3.0 ps in release-6), against 8 ps | release-7, `make port-hold-report` at 3716f87 |
+| scan | eight chains by clock domain, none ending on a synchronizer | 337 to 1,282 flops; all eight pass `make scan-sim` on the final netlist | release-7 |
+| detailed routing | no violation | none, after seven iterations (13,644 after the first) | release-7, signoff routing |
+| M7 reservation in the LEF | reserved third open, own tracks obstructed | passes on the final database's LEF | release-7, `make views-lef-check` |
+| static IR drop | 2.5% per rail | VDD 1.66% worst (10.4 mV), VSS 1.60%, at 177.1 mW | release-7, signoff ir and power |
+| function | bench, coverage 90% of lines and branches, mutants | 17 of 17 runs pass; lines 98.4%, branches 96.9%; mutants 30 of 30 and 19 of 20 in control logic, one survivor | release-7, signoff bench, coverage and mutants |
 
 ## Status
 
-Not signed off. Sign-off of release-6 gives SIGNOFF OPEN: 26 checks pass, and the one open item is hold at FF,
-2.6 ps short on one scan input (scan_in[6] into an RX FIFO flop of lane 1) in both modes.
+Sign-off of release-7 gives **SIGNOFF PASS** (`signoff run --record` on its final database, beside the lock): 28
+checks pass, and frozen, antenna, rebuilt, levels, faults and record are N/A. signoff/pending is empty. The block is
+still not signed off under the project's rule, because one own check of that `make signoff` failed:
+port-hold-report, in mode shift only, found no hold path from scan_in[1]. The cause was the check script, not the
+layout. The kit's clock gates put the condition (ENA) + (!ENA * SE) on the falling CLK to GCLK arc, and with
+scan_en held at 1 the timer drops that arc, so every register behind a gate loses its clock in the script's own
+session (sign-off reads the kit's Liberty with that condition removed). Commit 3716f87 reads the sequential
+libraries without it, and at that commit the check passes on release-7's global-route database in both modes at SS
+and FF (worst +16.0 ps at FF). The other eight own checks passed in the run.
 
-Release-6 is the first pass whose router converged: scan, clock trees, repair at both corners, global and detailed
-routing with no violation, the route-stage TX ECO, fill, the final hold ECO, the GDS, the final database, the
-hand-off views and a full `signoff run` of every check in both modes.
+What release-7 changed against release-6:
+- the registers from which the port budgets count are picked again at global route, which release-6 missed on
+  scan_in[6] (hold -2.6 ps at FF);
+- the global-route hold margin is 13 ps, the 99.9th percentile of the estimate's spread against extraction over
+  18,494 endpoints of release-6 (table in the run record);
+- the hold ECO's margins act in ps (a unit fault had confined them to negative slack);
+- the ECO scripts share eco_procs.tcl;
+- the outline is given as frozen at RTL freeze (release-4 and release-6 had grown by three sites, 136.998 um);
+- the testbench resets each domain alone in mid-traffic and checks the last ignored and the first accepted transfer
+  at every guarded port to the edge, and `make xcheck` releases each reset alone.
 
-RTL freeze is declared: the RTL is that of commit c49f286, and no report, review finding or failing test of the
-passes so far asked to change it. From here an RTL change needs such a reason. Coverage (90% of lines and branches)
-runs in CI.
+RTL freeze is declared: the RTL is that of commit c49f286, and no report, review finding or failing test asked to
+change it. Coverage (90% of lines and branches) runs in CI.
 
 Closed: the specification and interface, the reference model and golden vectors, the Murphi models of the table
 ordering, the whole RTL at full size (POLY_COUNT 4), the unit and top-level testbenches and the probe bench of
 tests/mutants, the constraints of both modes, the flow from RTL to GDS with scan chains stitched by clock domain, the
-clock trees, the route-stage TX ECO and the final hold ECO, the scripts of the hand-off views (`make views`), and the
-project's own checks (scan shift simulation, four-state simulation, per-lane report, clock figures, utilization,
-SLVT share, LEF check), each seen to fail on a bad input and each passing on release-6's final database. The second
-review's cases S1 to S5 are built and tested (doc/design_review.rst).
+clock trees, the route-stage TX ECO and the final hold ECO, the hand-off views (`make views`), the per-lane report,
+the interface timing sheet (*Hatchettite-BERT interface timing*), and the project's own checks (scan shift
+simulation, four-state simulation, per-lane report, clock figures, scan port hold, utilization and outline, SLVT
+share, LEF check), each seen to fail on a bad input.
 
-Sign-off of release-6 (`signoff run --record` on its final database after the hold ECO, from the clean clone of the
-run, where the lock check has no lock to compare and is N/A), by class:
-- function: design, bench (17 of 17), coverage (98.4% of lines, 96.9% of branches), gatesim (22 of 22, on the
-  synthesised and the final netlist) and mutants (30 of 30, 19 of 20 in control logic) pass.
-- logic: size, structure, rtl (7,076 of 7,078 registers proved, 2 on 20,000 random cycles), equiv and crossings pass.
-- layout: placement, macros, grid, routing (no violation), power (176.9 mW at SS) and ir (VDD 1.66% worst drop)
-  pass; antenna N/A (the kit has no antenna rules).
-- decks: lvs (no short, no open) and drc (258 rules, no marker) pass.
-- timing: corners, parasitics, constrained, sdc, exceptions, electrical (worst slew 218.3 ps at SS against 250) and
-  clocks (worst clock-pin slew 57.0 ps at TT against 60) pass; slack is open on the one hold item above, every
-  setup item passes (worst +3.0 ps, TX at SS).
-- project: goals pass (238.88 Gb/s, 5 cycles); levels, faults, rebuilt and frozen N/A; record N/A in this run,
-  which wrote runs/signoff.csv (worst setup +3.0 ps, worst hold -2.6 ps, 176.9 mW, 483,257 um of wire).
+Open:
+- the closure run is to be repeated at a commit with the mended port-hold script, so that one `make signoff` gives
+  SIGNOFF PASS with every own check passing;
+- the Liberty model's check against the flat timing (`make views` at 37d2798) fails on
+  release-7 at SS on two port groups, RX hold (model 5.3 ps above the flat slack) and alarm setup (5.1 ps below),
+  against its 5 ps tolerance; it passes at FF. The cause is not traced yet;
+- handoff/ holds no views yet, so a full `signoff run` fails its rebuilt check until `make handoff` fills it from a
+  release build;
+- release 1.0 (`signoff run --release`) has not been run.
 
-Open, in signoff/pending with its figure: hold at FF on scan_in[6] (-2.6 ps). Its launch is the port's budget from
-the mean rx_fclk1 arrival, which the flow's hold repair did not see with both corners loaded, and the final hold ECO
-(threshold swaps only) has no slower cell on that path. Mending it needs a delay cell on the net and a routing ECO,
-or more hold margin on the scan inputs in the flow. The own checks all pass on release-6's final database (xcheck,
-scan-sim, lane-report, clock-report, util-check, vt-check, views-lef-check).
-
-The probe bench (tests/mutants) catches the mutant that keeps the counter banks' read enables on. One mutant
-survives, the ring handshake's core-side copy condition: it changes neither a port nor a macro pin in any run, and
-the mutants check simulates a flattened netlist in which the probe that catches it on the RTL finds no signal to
-watch. It is listed as a weakness of the bench.
+Weaknesses of the bench and the checks:
+- One mutant survives, the core-side copy condition of the held ring access (rtl/hb_ring_handshake.sv line 179).
+  Inverted, it changes the copy only while acc_valid is low, where nothing reads it, and the ring node holds its
+  access word from before the request until the response, so no port or macro pin differs in zero-delay
+  simulation (the worked case is in tests/mutants/README.rst). hb_held_access_check catches it on the RTL only,
+  because the flattened netlist of the mutants check keeps no internal name for the probe to attach to.
+- Two registers of the rtl check (u_engine0/1.u_ana_pipe.y_error_carry[7]) rest on 20,000 random cycles, not a proof.
+- `make xcheck` cannot show an unknown value on a reset pin, because Icarus takes an unknown asynchronous reset as
+  released.
+- The SRAM macro has a typical view only, so every path through it, and the macros' power and IR drop, are estimates.
 
 ## Tools
 
 The project needs the machine's sign-off command `signoff` (only SIGNOFF PASS is signed off), OpenROAD 26Q2 with
 OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform, Yosys 0.69 with read_slang, Verilator 5, Icarus
-Verilog 13, Python 3.11, and rumur for `make model`.
+Verilog 13, Python 3.11, rumur for `make model`, and ImageMagick's `convert` for `make layout-picture`.
 
 ## Use
 
@@ -104,19 +113,21 @@ Verilog 13, Python 3.11, and rumur for `make model`.
 | `make unit` | the unit testbenches of the engine, analyzer and periphery |
 | `make model`, `make model-test`, `make cases` | Murphi models of the table ordering, the Python model's tests, the golden vectors |
 | `make place`, `make cts`, `make route`, `make finish`, `make flow-check` | the flow stage by stage (ROW12 unless `HB_MACRO_ARRANGEMENT=ROW6X2`), results under build/flow |
-| `make views` | GDS, LEF, Liberty at SS and FF, netlists, SPEF and the SDC of both modes in build/views, with the LEF check |
-| `make scan-sim`, `make xcheck`, `make lane-report`, `make clock-report`, `make vt-check`, `make util-check` | the project's own checks |
+| `make views` | GDS, LEF, Liberty at SS and FF, netlists, SPEF, the SDC of both modes, the pin order and the scan chain order in build/views, with the LEF check and the Liberty model's check against the flat timing |
+| `make handoff` | copies the committed hand-off views (LEF, Liberty, SDC, pin and chain order) from build/views into handoff/ |
+| `make scan-sim`, `make xcheck`, `make lane-report`, `make clock-report`, `make port-hold-report`, `make vt-check`, `make util-check` | the project's own checks; the per-lane report goes into build/views |
+| `make hold-near-report` | every endpoint within 3 ps of hold on the final database, one corner and mode a session |
+| `make interface-report` | the figures of the interface timing sheet at SS and FF in both modes |
+| `make layout-picture` | the picture of the final routed layout at the top of this file |
 
-A CI run took 23.5, 25.8 and 23.6 minutes on clean clones with an empty HOME (commits 57965f8, 352a951 and c5617c5,
-the last with coverage in the function half), most of it the flow (global placement alone about 7 minutes at 8
-threads); dry runs at 945227a, with the probe bench, and at 5e05d7a took 23.4 and 22.7 minutes, the first at the
-lowest priority beside release-6's global route.
+A CI run takes 23 to 26 minutes on a clean clone with an empty HOME, most of it the flow (global placement alone about
+7 minutes at 8 threads): 23.4 and 22.7 minutes at 945227a and 5e05d7a, 25.8 minutes at dea42d1 beside release-7's
+clock tree step. No check of CI was found that could be dropped or shortened without losing what it checks.
 
-`make signoff` from an empty build folder (release-6) takes about 3 hours on this machine: 21 minutes to detailed
-placement, then 2 hours 38 minutes from the restart at the tree step to the end of make's own sign-off (tree step 9
-minutes, global route 19, detailed route and TX ECO 83, fill and final report 6, views and own checks 13, and
-`signoff run` 27, beside a second run with --record). The restart at the final report for the hold ECO took 48
-minutes to the end of make's sign-off, again beside a run with --record.
+`make signoff` from an empty build folder (release-7) takes about 3 hours 35 minutes on this machine: 21 minutes to
+detailed placement, tree step 9 minutes, global route 32 (its hold repair at the 13 ps margin), detailed route and
+TX ECO 83, fill, final report and hold ECO 10, views and own checks about 25, and `signoff run` about 50, beside a
+second run with --record.
 
 ## Layout of the repository
 
@@ -124,10 +135,11 @@ minutes to the end of make's sign-off, again beside a run with --record.
 |---|---|
 | rtl/ | SystemVerilog, one module per file; rtl/macros holds the own two-port SRAM model for simulation |
 | tb/ | the top-level testbench and the kit-cell models for own simulations |
-| tests/ | unit testbenches, the four-state check, golden vectors in tests/cases |
+| tests/ | unit testbenches, the four-state check, the probe bench of tests/mutants, golden vectors and the LEF check's small block in tests/cases |
 | model/ | the Python reference model, its tests and the Murphi models |
 | constraints/ | the SDC of both modes |
 | flow/ | ORFS settings and the project's hooks |
 | signoff/ | the sign-off configuration and the locked limits |
 | doc/ | specification, interface, review table, verification plan, integration notes |
 | runs/ | the runs table and the records of runs that decided something |
+| handoff/ | the hand-off views of the release, generated by `make views` and copied by `make handoff` |
