@@ -294,6 +294,8 @@ Not run or failed
   was run afterwards on this final database. The Liberty check fails at SS on
   RX hold (+5.3 ps, model above the flat slack) and alarm setup (-5.1 ps)
   against its 5 ps tolerance, and passes at FF. The cause is not traced.
-- The record check of make's own ``signoff run`` compares with the
-  runs/signoff.csv that the run with --record wrote beside it.
+- make's own ``signoff run`` gave the same verdict, its record check
+  comparing with the runs/signoff.csv that the run with --record had written
+  (``SIGNOFF PASS hatchettite_bert: 29 passed``). ``make signoff`` itself
+  ended with exit status 2, because of the own check above.
 - No TT figure is judged by the project's own reports, only by sign-off.

@@ -44,7 +44,8 @@ and FF one corner a session with 5% derates and 25/8 ps uncertainty, unless the 
 ## Status
 
 Sign-off of release-7 gives **SIGNOFF PASS** (`signoff run --record` on its final database, beside the lock): 28
-checks pass, and frozen, antenna, rebuilt, levels, faults and record are N/A. signoff/pending is empty. The block is
+checks pass, and frozen, antenna, rebuilt, levels, faults and record are N/A; make's own `signoff run` of the same
+build gave SIGNOFF PASS with the record check passing too. signoff/pending is empty. The block is
 still not signed off under the project's rule, because one own check of that `make signoff` failed:
 port-hold-report, in mode shift only, found no hold path from scan_in[1]. The cause was the check script, not the
 layout. The kit's clock gates put the condition (ENA) + (!ENA * SE) on the falling CLK to GCLK arc, and with
