@@ -41,6 +41,24 @@ and FF one corner a session with 5% derates and 25/8 ps uncertainty, unless the 
 | static IR drop | 2.5% per rail | VDD 1.66% worst (10.4 mV), VSS 1.60%, at 177.1 mW | release-7, signoff ir and power |
 | function | bench, coverage 90% of lines and branches, mutants | 17 of 17 runs pass; lines 98.4%, branches 96.9%; mutants 30 of 30 and 19 of 20 in control logic, one survivor | release-7, signoff bench, coverage and mutants |
 
+## Exit criteria and hand-off
+
+| exit criterion | state |
+|---|---|
+| every target holds in both modes, and the outline has not changed since RTL freeze | met in release-7: SIGNOFF PASS in both modes, outline as frozen |
+| the per-lane report shows every RX capture flop and every TX pin within budget at both corners | met in release-7 (`make lane-report` at 3716f87, SS and FF) |
+| the hand-off views are delivered and the full sign-off run passes with them | open: the Liberty model's check fails at SS, handoff/ is not filled, release 1.0 not run |
+
+| view | built by | kept |
+|---|---|---|
+| GDS, netlists (with and without supply pins), SPEF | `make views`, build/views | built, not committed |
+| LEF with the M7 reservation | `make views`, build/views | handoff/ at the release |
+| Liberty model at SS and FF | `make views`, build/views | handoff/ at the release |
+| SDC of modes func and shift | `make views`, build/views | handoff/ at the release |
+| pin order, scan chain order | `make views`, build/views | handoff/ at the release |
+| per-lane report at SS and FF | `make lane-report`, build/views | committed from the release run |
+| interface timing sheet | `make interface-report` | doc/interface_timing.rst |
+
 ## Status
 
 Sign-off of release-7 gives **SIGNOFF PASS** (`signoff run --record` on its final database, beside the lock): 28
