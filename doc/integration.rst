@@ -155,7 +155,11 @@ SPEF, one corner to a session, at SS and at FF. The block's clock insertion
 delay is folded into every arc, so the chip times the block from its clock
 pins. The model is written without the SDC's driving cell, because the tool
 would add that cell's delay to every arc of a port, clock ports included, and
-the chip must set its own drivers on the block's inputs.
+the chip must set its own drivers on the block's inputs. OpenSTA writes scalar
+arcs, valid at one input slew, so each input is given instead the slew that the
+SDC's driver (BUFx4) gives at that pin on the flat design, and the arcs hold
+for drivers of about that slew: 49 to 79 ps at the clock pins and 13 to 91 ps
+at the data pins at SS.
 
 OpenSTA writes the model with the derates set aside. The setup and hold arcs
 of the inputs are therefore worked out again from the derated paths, 5% on

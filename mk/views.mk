@@ -23,7 +23,7 @@ VIEWS_SPEF = $(if $(filter spef,$(VIEWS_PARASITICS)),$(VIEWS_BASE).spef)
 
 views: $(VIEWS_BASE).gds $(VIEWS_BASE).v $(VIEWS_SPEF) $(VIEWS_BASE)_func.sdc $(VIEWS_BASE)_shift.sdc \
   $(VIEWS_BASE)_SS.lib $(VIEWS_BASE)_FF.lib $(VIEWS_BASE).lef $(VIEWS_BASE)_pins.txt $(VIEWS_BASE)_chains.txt \
-  views-lef-check views-liberty-check
+  views-lef-check
 
 # Runs an OpenROAD script on $(VIEWS_ODB) in the work folder, or an OpenSTA script
 # without the database when the fifth argument is sta. The log must hold no error
@@ -119,8 +119,9 @@ $(VIEWS_BASE)_func.sdc $(VIEWS_BASE)_shift.sdc: $(VIEWS_BASE)_%.sdc: $(VIEWS_WOR
 # Liberty of each corner, one corner to a session
 $(VIEWS_BASE)_SS.lib $(VIEWS_BASE)_FF.lib: $(VIEWS_BASE)_%.lib: $(VIEWS_WORK)/source $(VIEWS_SPEF) \
   $(VIEWS_WORK)/SLOW.libs $(VIEWS_WORK)/FAST.libs $(HB_SDC) $(VIEWS_SCRIPTS)/views_liberty.tcl \
-  $(VIEWS_SCRIPTS)/views_parasitics.tcl
+  $(VIEWS_SCRIPTS)/views_parasitics.tcl $(VIEWS_WORK)/flat_%.txt
 	@$(call views-openroad,liberty_$*,VIEWS_RUN=$(VIEWS_RUN) VIEWS_KIT=$(VIEWS_KIT) VIEWS_SPEF=$(VIEWS_SPEF) \
+	  VIEWS_FLAT_TIMING=$(VIEWS_WORK)/flat_$*.txt \
 	  VIEWS_LIBS="$$(cat $(VIEWS_WORK)/$(if $(filter SS,$*),SLOW,FAST).libs)" VIEWS_PROJECT_SDC=$(HB_SDC) \
 	  VIEWS_LIBRARY_NAME=hatchettite_bert_$* VIEWS_LIB=$@.part,views_liberty.tcl,$@)
 

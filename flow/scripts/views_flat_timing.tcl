@@ -34,6 +34,20 @@ foreach { key pin } [array get ::clock_arrival::chosen] {
   puts "views: $clock budgets count from [get_full_name $pin], arrival [format %.1f $arrival(min)] to [format %.1f $arrival(max)] ps"
 }
 
+# the slew that the SDC's driving cell gives at each input port on its real net,
+# at which the Liberty model of this corner is written
+foreach port [lsort [lmap item [all_inputs] { get_full_name $item }]] {
+  set slews {}
+  foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+    set slew [get_property [get_ports $port] $property]
+    if { ![string is double -strict $slew] } {
+      error "no $property at input $port"
+    }
+    lappend slews [format %.3f $slew]
+  }
+  puts $out "slew $port [join $slews { }]"
+}
+
 source [file join [file dirname [info script]] views_groups.tcl]
 dict for { group slacks } [group_slacks] {
   lassign $slacks setup hold

@@ -18,6 +18,34 @@ rename set_driving_cell {}
 rename views_set_driving_cell set_driving_cell
 puts "views: $skipped_drivers set_driving_cell commands of the project SDC left out"
 
+# The model's arcs are scalars, valid at one input slew, so each input port is
+# given the slew that the left-out driving cell gives there on the flat design
+# (from the flat timing of this corner); the clock insertion and the first
+# stages behind each port are then timed at the slew of the SDC's context.
+set slewed 0
+set in [open $::env(VIEWS_FLAT_TIMING)]
+while { [gets $in line] >= 0 } {
+  if { [lindex $line 0] ne "slew" } {
+    continue
+  }
+  lassign $line - port rise_max fall_max rise_min fall_min
+  set port [get_ports $port]
+  set_input_transition -rise -max $rise_max $port
+  set_input_transition -fall -max $fall_max $port
+  set_input_transition -rise -min $rise_min $port
+  set_input_transition -fall -min $fall_min $port
+  incr slewed
+}
+close $in
+if { $slewed != [llength [all_inputs]] } {
+  error "the flat timing gives the slew of $slewed of [llength [all_inputs]] inputs"
+}
+puts "views: $slewed inputs given the slew of the SDC's driving cell on the flat design"
+
+# The SDC sets the output loads after the parasitics were read, which OpenSTA
+# times wrongly until the SPEF is read again (as in the flat timing).
+source [file join [file dirname [info script]] views_parasitics.tcl]
+
 write_timing_model -library_name $::env(VIEWS_LIBRARY_NAME) $::env(VIEWS_LIB)
 
 # OpenSTA sets the derates aside while it writes the model, so the setup and hold

@@ -17,6 +17,8 @@ while { [gets $in line] >= 0 } {
       lassign $line - group setup hold
       dict set flat $group [list $setup $hold]
     }
+    slew {
+    }
     default {
       error "unparsed line in $::env(VIEWS_FLAT_TIMING): $line"
     }
