@@ -215,7 +215,8 @@ netlist with its SPEF and the SDC of the mode:
   one, so hold at the alarm, ring and scan outputs comes out optimistic on the
   model, by 9 to 19 ps on release-6.
 
-``make views`` compares the model with the flat timing of the final database.
+``make views-liberty-check``, one of the project's own checks of ``make
+signoff``, compares the model with the flat timing of the final database.
 The model is timed as the one cell of a wrapper netlist under the project SDC,
 with the budgets moved to the clock pins as above and the exceptions inside the
 block left out. The flat timing reads the final netlist with its SPEF under the
@@ -223,9 +224,11 @@ same SDC. Each corner is timed in a session of its own. The worst setup and
 hold slack of every group of ports must agree within 5 ps, and the check fails
 on a group outside that tolerance or without a timed path.
 
-On release-7 the check fails at SS on two groups, hold of the RX lanes
-(+5.3 ps) and setup of the alarms (-5.1 ps), and passes at FF. The tolerance
-is unchanged at 5 ps. The differences are as follows (model less flat, in ps):
+On release-7's final database, with the model written at commit a482a65, the
+check fails at SS on one group, hold of the scan inputs (+8.0 ps), and passes
+at FF. The tolerance is unchanged at 5 ps. The differences are as follows
+(model less flat, in ps; see the run record *Liberty model against the flat
+timing*):
 
 .. list-table::
    :header-rows: 1
@@ -238,54 +241,57 @@ is unchanged at 5 ps. The differences are as follows (model less flat, in ps):
      - FF hold
    * - request
      - req0_*, req1_*
-     - +3.2
-     - -1.8
-     - +3.3
-     - -3.2
+     - +3.8
+     - -3.1
+     - +2.9
+     - -2.9
    * - RX lanes
      - rx0_*, rx1_*
-     - +0.3
-     - +5.3 (fails)
-     - +0.5
-     - +0.4
+     - +4.5
+     - -1.4
+     - +2.5
+     - -1.7
    * - alarms
      - lop0_*, lop1_*
-     - -5.1 (fails)
+     - -1.9
      - not modelled
-     - -3.6
+     - -1.3
      - not modelled
    * - ring in
      - ring_in_*
-     - +1.5
-     - -4.2
-     - -0.6
-     - -3.0
+     - -1.0
+     - -3.1
+     - -0.8
+     - -1.9
    * - ring out
      - ring_out_*
-     - -2.8
+     - -3.2
      - not modelled
-     - -4.3
+     - -0.5
      - not modelled
    * - scan in
      - scan_in[7:0]
-     - +2.9
-     - -1.8
-     - +3.3
-     - +1.9
+     - +3.8
+     - +8.0 (fails)
+     - +3.0
+     - +0.9
    * - scan out
      - scan_out[7:0]
-     - -3.0
+     - -3.1
      - not modelled
-     - -4.4
+     - -2.6
      - not modelled
 
-At SS the model gives RX hold 5.3 ps more slack than the flat timing, which is
-optimistic, and alarm setup 5.1 ps less, which is pessimistic. The cause of
-these two differences has not been traced. The differences within the
-tolerance come from the ideal port edges with which the model is written. Note
-that a difference within the tolerance can still change the sign of a slack
-near zero. Figures of paths through the SRAM macros rest on their typical-only
-Liberty view and are estimates.
+At SS the model gives scan-input hold 8.0 ps more slack than the flat timing
+(43.9 against 35.9 ps, scan_in[2]), which is optimistic. Each scan input runs
+about 20 fF of wire from its pin to its first buffer. The model times that
+net as a ramp at the pin through its RC, and the flat timing as the load of
+the driver, so the model's data path is about 11 ps slower. The chip must
+therefore take hold at the scan inputs from the final netlist with its SPEF
+and the SDC of mode shift, not from the model. Note that a difference within
+the tolerance can still change the sign of a slack near zero. Figures of paths
+through the SRAM macros rest on their typical-only Liberty view and are
+estimates.
 
 
 Power

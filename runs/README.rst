@@ -186,6 +186,7 @@ Records:
 * `Port buffers and hold margin, release-4 (stopped in detailed route) <2026-12-21-release-4.rst>`_
 * `Converged routing and clock leaves, release-6 <2026-12-21-release-6.rst>`_
 * `Port budgets at global route and the hold margin from the measured spread, release-7 <2026-12-21-release-7.rst>`_
+* `Liberty model against the flat timing (release-7's final database) <2026-12-21-liberty-model.rst>`_
 
 ``signoff.csv`` is written by ``signoff run --record`` (release-7's run on its
 final database); the sign-off's record check compares later runs with it.
