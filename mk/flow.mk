@@ -42,12 +42,16 @@ synth: flow-inputs
 # Each macro arrangement is a flow variant of its own that shares the one synthesis.
 HB_SHARED = 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc clock_period.txt mem.json
 
+# The synthesis stamp goes with them, or the variant's new stamp would be newer
+# than the shared netlist and the flow would synthesize the same netlist again.
 floorplan: synth
-	@mkdir -p $(HB_RESULTS)/$(HB_VARIANT)
+	@mkdir -p $(HB_RESULTS)/$(HB_VARIANT) $(HB_BUILD)/stamps/$(HB_VARIANT)
 	@for file in $(HB_SHARED); do \
 	  cmp -s $(HB_RESULTS)/synth/$$file $(HB_RESULTS)/$(HB_VARIANT)/$$file || \
 	    cp -p $(HB_RESULTS)/synth/$$file $(HB_RESULTS)/$(HB_VARIANT)/$$file; \
 	done
+	@cmp -s $(HB_BUILD)/stamps/synth/synth $(HB_BUILD)/stamps/$(HB_VARIANT)/synth || \
+	  cp -p $(HB_BUILD)/stamps/synth/synth $(HB_BUILD)/stamps/$(HB_VARIANT)/synth
 	$(call hb_orfs,$(HB_VARIANT)) floorplan
 
 place: floorplan
