@@ -6,11 +6,13 @@ FINAL_ODB = $(HB_RESULTS)/$(HB_VARIANT)/6_final.odb
 .PHONY: signoff own-checks signoff-run
 
 # An own check that fails must stand in signoff/pending under its own name.
+# Each runs with -k, so that a part that fails (one corner, one mode) does
+# not keep its other parts from being judged.
 own-checks: finish views
 	@mkdir -p build/signoff
 	@: > build/signoff/own-checks.txt; status=0; \
 	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check ODB=$(FINAL_ODB) > build/signoff/$$check.log 2>&1; then \
+	  if $(MAKE) --no-print-directory -k $$check ODB=$(FINAL_ODB) > build/signoff/$$check.log 2>&1; then \
 	    result="passed"; \
 	  elif grep -q "^$$check " signoff/pending; then \
 	    result="failed, listed in signoff/pending"; \

@@ -169,6 +169,15 @@ one corner a session. Area is the core.
      - 0
      - 0 after iteration 6
      - 136.836 x 205.200 (frozen)
+   * - release-8 (release 1.0), clean clone beside the lock
+     - a482a65
+     - final database, GDS, views, own checks, sign-off with --record and --release, no restart; release-7's layout again
+     - +3.0 (signoff, TX at SS after the route-stage ECO); RX +153.0 (lane report)
+     -
+     - +5.5 at FF (signoff, SRAM write data); no endpoint within 3 ps
+     - 0
+     - 0 after iteration 6
+     - 136.836 x 205.200 (frozen)
 
 Records:
 
@@ -187,9 +196,11 @@ Records:
 * `Converged routing and clock leaves, release-6 <2026-12-21-release-6.rst>`_
 * `Port budgets at global route and the hold margin from the measured spread, release-7 <2026-12-21-release-7.rst>`_
 * `Liberty model against the flat timing (release-7's final database) <2026-12-21-liberty-model.rst>`_
+* `Release-8, the release run (release 1.0) <2026-12-22-release-8.rst>`_
 
 ``signoff.csv`` is written by ``signoff run --record`` (release-7's run on its
-final database); the sign-off's record check compares later runs with it.
+final database; release-8's run with --record wrote the same file); the
+sign-off's record check compares later runs with it.
 
 ``layout_place_row12.png`` is the placement density of run place-2 with the
 macros of both engines, ``layout_grt_row12.png`` the global-routed block of run
