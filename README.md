@@ -145,8 +145,10 @@ Verilog 13, Python 3.11, rumur for `make model`, and ImageMagick's `convert` for
 | `make interface-report` | the figures of the interface timing sheet at SS and FF in both modes |
 | `make layout-picture` | the picture of the final routed layout at the top of this file |
 
-A CI run takes about 21 minutes on a clean clone with an empty HOME, most of it the flow (global placement alone about
-6 minutes at 8 threads): 20.6 minutes at 68887ce, beside release-8's final stage and own checks. Until 68887ce the
+A CI run takes 21 to 24 minutes on a clean clone with an empty HOME, most of it the flow (global placement alone 6
+minutes at 8 threads, beside the function checks): 20.6 minutes at 68887ce, beside release-8's final stage and own
+checks, and 23.6 minutes at ba809a7 with the machine otherwise idle (synthesis 3.4, floorplan 3.1, placement 13.0,
+flow and floorplan checks 2.7, early sign-off 1.5). Until 68887ce the
 flow synthesized the same netlist twice, once for the shared synthesis and once more for the macro arrangement's
 variant, whose new synthesis stamp was newer than the shared netlist; CI then took 23 to 28 minutes (24.0 at
 a482a65). The variant now takes the stamp with the netlist. No check of CI was found that could be dropped or
