@@ -65,7 +65,12 @@ export HB_MACRO_CHANNEL = 2.5
 export IO_CONSTRAINTS = $(HB_SCRIPTS)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(HB_SCRIPTS)/macros.tcl
 export PDN_TCL = $(HB_SCRIPTS)/pdn.tcl
-export POST_PDN_TCL = $(HB_SCRIPTS)/m7_reserve.tcl
+# rows at the pin end of each SRAM channel for the SRAM clock buffers
+# (channel_rows.tcl, sourced by pdn.tcl), clear of the macros by the margin,
+# which is also the power grid's halo beside the macros
+export HB_CHANNEL_ROWS = 4
+export HB_CHANNEL_ROW_MARGIN_UM = 0.5
+export POST_PDN_TCL = $(HB_SCRIPTS)/post_pdn.tcl
 
 # A margin of four rows and twenty sites keeps the core on both grids.
 export HB_DIE_MARGIN = 1.08
@@ -102,6 +107,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 40 \
   -buf_list "BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL" -root_buf BUFx12_ASAP7_75t_SL -repair_clock_nets
 export HOLD_SLACK_MARGIN = 5
+# Hold repairs, here and at global route, insert the kit's delay cells
+# (hold_repair.tcl), which the platform's list of cells not to use bars.
+export HB_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# Scan chains are ordered again once the tree is built, leaf by leaf
+# (scan_restitch.tcl): leaves in a serpentine of bands this tall over their
+# centres, flops of a leaf in bands of the second height.
+export HB_SCAN_LEAF_BAND_UM = 10
+export HB_SCAN_FLOP_BAND_UM = 2
+# SRAM clock buffers stand in the row nearest the clock pins within the reach,
+# or else this far inside the macro's pin edge, in the first row off the macro
+# row (cts_finish.tcl).
+export HB_SRAM_BUFFER_REACH_UM = 4.0
+export HB_SRAM_BUFFER_INSET_UM = 4.0
 export SETUP_SLACK_MARGIN = 0
 # Output ports whose driver stands further than this from the pin get a buffer
 # at the pin (port_buffers.tcl, after the chains are stitched). The north and
@@ -129,6 +147,12 @@ export POST_GLOBAL_ROUTE_TCL = $(HB_SCRIPTS)/groute_finish.tcl
 # register inputs at most 11.3 ps, output ports 2.6 ps). The margin is the
 # 99.9th percentile, rounded up, and the final hold ECO takes the tail.
 export HB_GRT_HOLD_MARGIN = 13
+# Each SRAM clock net's global route at most this many times the distance of
+# its pins on the router's grid, pins closer than the floor taken that far
+# apart, checked after the first route and at the end of the stage
+# (sram_clk_routes.tcl).
+export HB_SRAM_CLK_ROUTE_RATIO = 1.5
+export HB_SRAM_CLK_ROUTE_FLOOR_UM = 5
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # detailed route
@@ -164,7 +188,8 @@ $(HB_RESULTS)/2_2_floorplan_macro.odb: \
   $(call hb_stamp,macro_place,$(HB_MACRO_ARRANGEMENT) $(HB_MACRO_CHANNEL) $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y))
 $(HB_RESULTS)/2_3_floorplan_tapcell.odb: \
   $(call hb_stamp,tapcell,$(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y))
-$(HB_RESULTS)/2_4_floorplan_pdn.odb: $(HB_SCRIPTS)/m7_reserve.tcl $(HB_SCRIPTS)/supply_connect.tcl
+$(HB_RESULTS)/2_4_floorplan_pdn.odb: $(HB_SCRIPTS)/post_pdn.tcl $(HB_SCRIPTS)/m7_reserve.tcl $(HB_SCRIPTS)/supply_connect.tcl $(HB_SCRIPTS)/pdn.tcl \
+  $(HB_SCRIPTS)/channel_rows.tcl $(call hb_stamp,pdn,$(HB_CHANNEL_ROWS) $(HB_CHANNEL_ROW_MARGIN_UM))
 $(HB_RESULTS)/3_3_place_gp.odb: \
   $(call hb_stamp,global_place,$(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN))
 $(HB_RESULTS)/3_4_place_resized.odb: $(call hb_stamp,resize,$(SLEW_MARGIN))
@@ -172,10 +197,12 @@ $(HB_RESULTS)/3_5_place_dp.odb: $(HB_SCRIPTS)/supply_connect.tcl \
   $(call hb_stamp,detail_place,$(CELL_PAD_IN_SITES_DETAIL_PLACEMENT))
 $(HB_RESULTS)/4_1_cts.odb: $(HB_SCRIPTS)/cts_setup.tcl $(HB_SCRIPTS)/cts_finish.tcl $(HB_SCRIPTS)/scan_stitch.tcl \
   $(HB_SCRIPTS)/clock_procs.tcl $(HB_SCRIPTS)/sram_retap.tcl $(HB_SCRIPTS)/port_buffers.tcl $(HB_SCRIPTS)/clock_leaves.tcl \
-  $(HB_SCRIPTS)/supply_connect.tcl $(HB_SDC_FILE) \
-  $(call hb_stamp,cts,$(CTS_ARGS) $(HOLD_SLACK_MARGIN) $(SETUP_SLACK_MARGIN) $(HB_PORT_BUFFER_REACH_UM) $(HB_PORT_BUFFER_CELL) $(HB_CLOCK_LEAF_SLEW_PS))
-$(HB_RESULTS)/5_1_grt.odb: $(HB_SCRIPTS)/groute_setup.tcl $(HB_SCRIPTS)/groute_finish.tcl $(HB_SDC_FILE) \
-  $(call hb_stamp,global_route,$(HB_GRT_ADJUST) $(SLEW_MARGIN) $(HB_GRT_HOLD_MARGIN))
+  $(HB_SCRIPTS)/supply_connect.tcl $(HB_SCRIPTS)/hold_repair.tcl $(HB_SCRIPTS)/scan_restitch.tcl \
+  $(HB_SCRIPTS)/channel_rows.tcl $(HB_SDC_FILE) \
+  $(call hb_stamp,cts,$(CTS_ARGS) $(HOLD_SLACK_MARGIN) $(SETUP_SLACK_MARGIN) $(HB_PORT_BUFFER_REACH_UM) $(HB_PORT_BUFFER_CELL) $(HB_CLOCK_LEAF_SLEW_PS) $(HB_HOLD_CELLS) $(HB_SRAM_BUFFER_REACH_UM) $(HB_SRAM_BUFFER_INSET_UM) $(HB_SCAN_LEAF_BAND_UM) $(HB_SCAN_FLOP_BAND_UM))
+$(HB_RESULTS)/5_1_grt.odb: $(HB_SCRIPTS)/groute_setup.tcl $(HB_SCRIPTS)/groute_finish.tcl $(HB_SCRIPTS)/hold_repair.tcl \
+  $(HB_SCRIPTS)/sram_clk_routes.tcl $(HB_SDC_FILE) \
+  $(call hb_stamp,global_route,$(HB_GRT_ADJUST) $(SLEW_MARGIN) $(HB_GRT_HOLD_MARGIN) $(HB_HOLD_CELLS) $(HB_SRAM_CLK_ROUTE_RATIO) $(HB_SRAM_CLK_ROUTE_FLOOR_UM))
 $(HB_RESULTS)/5_2_route.odb: $(HB_SCRIPTS)/route_eco.tcl $(HB_SCRIPTS)/tx_eco.tcl $(HB_SCRIPTS)/report_setup.tcl \
   $(HB_SCRIPTS)/eco_procs.tcl \
   $(HB_SDC_FILE) $(call hb_stamp,route,$(HB_ECO_MARGIN_PS) $(HB_ECO_HOLD_MARGIN_PS) $(DETAILED_ROUTE_END_ITERATION) $(SKIP_ANTENNA_REPAIR_POST_DRT))

@@ -3,7 +3,7 @@ CHECKS_TIME_LIMIT ?= 600
 CHECKS_THREADS ?= 4
 ODB ?= $(HB_RESULTS)/$(HB_VARIANT)/3_place.odb
 
-.PHONY: xcheck vt-check util-check
+.PHONY: xcheck vt-check util-check hold-buffer-check
 
 # four-state run from X after reset
 XCHECK_BUILD ?= $(CHECKS_BUILD)/xcheck
@@ -54,3 +54,9 @@ util-check: export HB_FROZEN_CORE_UM ?= 136.836 205.200
 util-check: export HB_FROZEN_DIE_UM ?= 138.996 207.360
 util-check:
 	@$(call checks-openroad,util-check,flow/scripts/check_utilization.tcl,^(core|standard-cell|macro) area +[0-9.]+ um2|^(core|die) outline +[0-9.]+ x [0-9.]+ um|^utilization +[0-9.]+ %|^utilization check (passed|failed))
+
+# Buffers that hold repairs inserted, at most half of release 1.1's 4,541.
+hold-buffer-check: export HB_HOLD_BUFFER_LIMIT ?= 2270
+hold-buffer-lines = ^[A-Za-z0-9_]+ +[0-9]+ hold buffers$$|^total +[0-9]+ hold buffers among [0-9]+ standard cells, [0-9.]+%$$|^hold buffer check (passed|failed)
+hold-buffer-check:
+	@$(call checks-openroad,hold-buffer-check,flow/scripts/check_hold_buffers.tcl,$(hold-buffer-lines))

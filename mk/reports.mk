@@ -84,3 +84,45 @@ sram-clk-guides: flow-inputs
 	grep -h -E '^(sram_clk_|sram-clk-guides)' $$log; \
 	[ $$status -eq 0 ] && grep -q '^sram-clk-guides report passed' $$log || \
 	  { echo "sram-clk-guides: failed, see $(SRAM_GUIDES_BUILD)/sram-clk-guides.log and $$log"; exit 1; }
+
+# The global-route stage's own check of the SRAM clock routes
+# (sram_clk_routes.tcl), run by the stage on a copy of a clock-tree database
+# and ended after the first route. It fails where the stage would.
+SRAM_CHECK_BUILD ?= build/sram-clk-route-check
+.PHONY: sram-clk-route-check
+sram-clk-route-check: flow-inputs
+	@test -r $(SRAM_GUIDES_ODB) || { echo "sram-clk-route-check: cannot read SRAM_GUIDES_ODB=$(SRAM_GUIDES_ODB)"; exit 1; }
+	@test -r $(basename $(SRAM_GUIDES_ODB)).sdc || { echo "sram-clk-route-check: no $(basename $(SRAM_GUIDES_ODB)).sdc"; exit 1; }
+	@rm -rf $(SRAM_CHECK_BUILD) && mkdir -p $(SRAM_CHECK_BUILD)/results/asap7/hatchettite_bert/$(HB_VARIANT)
+	@cp $(SRAM_GUIDES_ODB) $(SRAM_CHECK_BUILD)/results/asap7/hatchettite_bert/$(HB_VARIANT)/4_cts.odb
+	@cp $(basename $(SRAM_GUIDES_ODB)).sdc $(SRAM_CHECK_BUILD)/results/asap7/hatchettite_bert/$(HB_VARIANT)/4_cts.sdc
+	@status=0; HB_STOP_AFTER_FIRST_ROUTE=1 $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(HB_INPUTS)/flow/config.mk \
+	  WORK_HOME=$(abspath $(SRAM_CHECK_BUILD)) FLOW_VARIANT=$(HB_VARIANT) HB_MACRO_ARRANGEMENT=$(HB_MACRO_ARRANGEMENT) \
+	  DONT_USE_CELLS='$(HB_DONT_USE)' do-5_1_grt > $(SRAM_CHECK_BUILD)/sram-clk-route-check.log 2>&1 || status=$$?; \
+	log=$(SRAM_CHECK_BUILD)/logs/asap7/hatchettite_bert/$(HB_VARIANT)/5_1_grt.log; \
+	grep -h -E 'FLW-098[67]|^sram-clk-route-check' $$log; \
+	[ $$status -eq 0 ] && grep -q '^sram-clk-route-check passed' $$log || \
+	  { echo "sram-clk-route-check: failed, see $$log"; exit 1; }
+
+# Hold buffers by endpoint class and by stage, and the hold check at the
+# endpoints they serve, at FF in mode func on $(REPORT_ODB) (hold_census.tcl).
+# The stage is read from the clock-tree database's names: "cts" where a
+# buffer is there already, "later" where the global-route stage or a later
+# one inserted it. A diagnostic report for the run records, with no bound.
+HOLD_CENSUS_CTS ?= $(HB_RESULTS)/$(HB_VARIANT)/4_cts.odb
+.PHONY: hold-census
+hold-census:
+	@test -n "$(REPORT_ODB)" && test -r "$(REPORT_ODB)" || { echo "hold-census: cannot read REPORT_ODB=$(REPORT_ODB)"; exit 1; }
+	@test -r "$(HOLD_CENSUS_CTS)" || { echo "hold-census: cannot read HOLD_CENSUS_CTS=$(HOLD_CENSUS_CTS)"; exit 1; }
+	@mkdir -p $(REPORTS_BUILD)
+	@HB_CENSUS_DUMP=$(abspath $(REPORTS_BUILD))/hold_names_cts.txt HB_REPORT_DB=$(HOLD_CENSUS_CTS) \
+	  timeout $(REPORTS_TIME_LIMIT) openroad -exit -no_init -no_splash flow/scripts/hold_census.tcl \
+	  > $(REPORTS_BUILD)/hold_census_names.log 2>&1 && tail -n 1 $(REPORTS_BUILD)/hold_census_names.log | grep -qx 'hold-census report passed' || \
+	  { echo "hold-census: cannot read the names of $(HOLD_CENSUS_CTS), see $(REPORTS_BUILD)/hold_census_names.log"; exit 1; }
+	@log=$(REPORTS_BUILD)/hold_census_ff.log; \
+	HB_CENSUS_NAMES="cts $(abspath $(REPORTS_BUILD))/hold_names_cts.txt" HB_REPORT_MODE=func HB_REPORT_CORNER=ff \
+	  HB_REPORT_DB=$(REPORT_ODB) HB_REPORT_DIR=$(REPORTS_BUILD) \
+	  timeout $(REPORTS_TIME_LIMIT) openroad -exit -no_init -no_splash -threads $(REPORTS_THREADS) flow/scripts/hold_census.tcl \
+	  > $$log 2>&1; status=$$?; \
+	grep -v '^\[INFO ' $$log; \
+	[ $$status -eq 0 ] && tail -n 1 $$log | grep -qx 'hold-census report passed' || { echo "hold-census: failed, see $$log"; exit 1; }

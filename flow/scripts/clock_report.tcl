@@ -75,6 +75,20 @@ if {![llength $macro_pins]} {
     stop "no register file clock pins"
 }
 figure "clk_core register file clock pins" [llength $macro_pins] "" info
+# Slew at every register file clock pin, the worse of rise and fall. The
+# registers' clock pins are held to 60 ps at TT by sign-off; the register files'
+# clock pins, 25 fF each, are held here to 80 ps at SS.
+set macro_slew 0.0
+foreach pin $macro_pins {
+    foreach property {slew_max_rise slew_max_fall} {
+        set slew [get_property $pin $property]
+        if {![string is double -strict $slew] || $slew <= 0.0 || $slew > 1e6} {
+            stop "no slew at [get_full_name $pin]"
+        }
+        set macro_slew [expr {max($macro_slew, $slew)}]
+    }
+}
+figure "clk_core register file clock pin slew" $macro_slew ps "<= 80"
 clock_figures clk_core [concat $core_pins $macro_pins] "<= 350" "<= 80"
 
 # forwarded clocks, limited over the capture flops of their lane

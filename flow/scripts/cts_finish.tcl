@@ -3,6 +3,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 source $::env(HB_SCRIPTS)/clock_procs.tcl
+source $::env(HB_SCRIPTS)/hold_repair.tcl
 
 proc flop_clock_net { inst } {
   [$inst findITerm CLK] getNet
@@ -124,12 +125,99 @@ proc nearest_leaf { leaves x y } {
   list $best $best_distance
 }
 
+# Where an SRAM buffer stands: in the row nearest the SRAM's clock pins, if one
+# lies within HB_SRAM_BUFFER_REACH_UM of them. The westmost macro of each row
+# has open rows beside its pins; every other one has the short rows that
+# channel_rows.tcl made at the pin end of its channel, under a placement
+# blockage that kept the placers out, lifted here, and there the buffer goes
+# between the endcaps, nearest the pins. Otherwise (no such rows) it stands in the first row inside the
+# macro row's inner edge, HB_SRAM_BUFFER_INSET_UM inside the macro's pin edge,
+# so that its net climbs over the macro on M5 and above rather than up the
+# channel, whose M3 the SRAM's own nets fill (run release-10: sram_clk_0 had
+# 120.8 um of guides for 36.1 um between its pins).
+proc sram_buffer_place { block macro master x y } {
+  set dbu [$block getDbUnitsPerMicron]
+  set box [$macro getBBox]
+  set core [$block getCoreArea]
+  set width [$master getWidth]
+  set reach [expr { $::env(HB_SRAM_BUFFER_REACH_UM) * $dbu }]
+  set best {}
+  set best_distance {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set channel [string match HB_CHANNEL_ROW_* [$row getName]]
+    # a channel row keeps an endcap of one site pair at each end
+    set low [expr { [$row_box xMin] + ($channel ? 2 * $site_width : 0) }]
+    set high [expr { [$row_box xMax] - ($channel ? 2 * $site_width : 0) - $width }]
+    if { $high < $low } {
+      continue
+    }
+    set spot [expr { min(max($x - $width / 2, $low), $high) }]
+    set spot [expr { [$row_box xMin] + (($spot - [$row_box xMin]) / $site_width) * $site_width }]
+    set distance [expr { abs($spot + $width / 2 - $x) + abs(([$row_box yMin] + [$row_box yMax]) / 2 - $y) }]
+    if { $distance <= $reach && ($best_distance eq "" || $distance < $best_distance) } {
+      set best [list $spot [$row_box yMin] PLACED $channel]
+      set best_distance $distance
+    }
+  }
+  if { $best ne "" } {
+    return $best
+  }
+  set inset [expr { round($::env(HB_SRAM_BUFFER_INSET_UM) * $dbu) }]
+  set inner_x [expr { $x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] + $inset : [$box xMax] - $inset - $width }]
+  # the macro row's inner edge faces the core's middle
+  set middle [expr { ([$core yMin] + [$core yMax]) / 2 }]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if { [$row_box xMin] > $inner_x || $inner_x + $width > [$row_box xMax] } {
+      continue
+    }
+    if { [$box yMin] > $middle } {
+      set distance [expr { [$box yMin] - [$row_box yMax] }]
+    } else {
+      set distance [expr { [$row_box yMin] - [$box yMax] }]
+    }
+    if { $distance >= 0 && ($best_distance eq "" || $distance < $best_distance) } {
+      set best [list $inner_x [$row_box yMin] PLACED 0]
+      set best_distance $distance
+    }
+  }
+  if { $best eq "" } {
+    utl::error FLW 929 "No row for the clock buffer of [$macro getName]."
+  }
+  return $best
+}
+
 # SRAM clock pins
 # Each SRAM gets a buffer at its clock pins, fed two levels above the nearest
 # register leaf, so that the SRAM is clocked with the registers without loading
 # their leaf. Once the tree is timed, sram_retap.tcl moves each buffer's input
 # to the tree net that brings the SRAM nearest its target arrival.
 set sram_master [$db findMaster BUFx8_ASAP7_75t_SL]
+# the channel rows come back on their rails (channel_rows.tcl), and their
+# placement blockages go, so that the buffers can stand there
+source $::env(HB_SCRIPTS)/channel_rows.tcl
+hb_channel_rows
+set channel_boxes {}
+foreach row [$block getRows] {
+  if { [string match HB_CHANNEL_ROW_* [$row getName]] } {
+    lappend channel_boxes [$row getBBox]
+  }
+}
+set lifted 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  foreach row_box $channel_boxes {
+    if { [$box xMin] == [$row_box xMin] && [$box xMax] == [$row_box xMax] &&
+         [$box yMin] <= [$row_box yMin] && [$row_box yMax] <= [$box yMax] } {
+      odb::dbBlockage_destroy $blockage
+      incr lifted
+      break
+    }
+  }
+}
+utl::info FLW 931 "Lifted $lifted placement blockages over [llength $channel_boxes] channel rows."
 set farthest 0
 set srams {}
 foreach entry $::hb_sram_clock_pins {
@@ -155,17 +243,41 @@ dict for {name pins} $srams {
   }
 
   set buffer [odb::dbInst_create $block $sram_master sram_clkbuf_$index]
-  set core [$block getCoreArea]
-  set box [$inst getBBox]
-  # the buffer sits just outside the macro's edge that holds its pins
-  set buffer_x [expr { $x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - 4 * [$sram_master getWidth] : [$box xMax] + [$sram_master getWidth] }]
-  set buffer_x [expr { min(max($buffer_x, [$core xMin]), [$core xMax] - [$sram_master getWidth]) }]
-  $buffer setLocation $buffer_x $y
-  $buffer setPlacementStatus PLACED
+  lassign [sram_buffer_place $block $inst $sram_master $x $y] buffer_x buffer_y status channel
   set net [odb::dbNet_create $block sram_clk_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
+  if { $channel } {
+    # In a channel the buffer at the pins (sram_clkpin_N) is fed by a second
+    # buffer (sram_clkbuf_N, the one that sram_retap.tcl moves between tree
+    # nets) over the net sram_clk_feed_N. The second buffer is set down at the
+    # pins' height west of the macro, where release 1.1's buffer was set down
+    # and legalized to the channel's mouth; with the channel rows there, the
+    # detailed placer puts it in the channel row beside sram_clkpin_N (run
+    # r12-c: sram_clk_feed_N 0.4 um long), so that the tree net's wire runs up
+    # the channel to it. With one buffer at the pins fed from the tree (run
+    # r12-b), the taps came out 35 ps off their target and the SRAM clock pins
+    # up to 23 ps ahead of every register, against 289.2 to 316.8 ps for a
+    # target of 303.2 ps with the two (r12-c); why the second buffer helps the
+    # taps' model was not measured.
+    set pin_buffer [odb::dbInst_create $block $sram_master sram_clkpin_$index]
+    $pin_buffer setLocation $buffer_x $buffer_y
+    $pin_buffer setPlacementStatus $status
+    set box [$inst getBBox]
+    set mouth_x [expr { $x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - 4 * [$sram_master getWidth] : [$box xMax] + [$sram_master getWidth] }]
+    $buffer setLocation $mouth_x $y
+    $buffer setPlacementStatus PLACED
+    set feed_net [odb::dbNet_create $block sram_clk_feed_$index]
+    $feed_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $feed_net
+    [$pin_buffer findITerm A] connect $feed_net
+    [$pin_buffer findITerm Y] connect $net
+  } else {
+    $buffer setLocation $buffer_x $buffer_y
+    $buffer setPlacementStatus $status
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+  }
   foreach pin $pins {
     [$inst findITerm $pin] connect $net
   }
@@ -231,6 +343,9 @@ foreach lane {0 1} {
     of [tcl::mathfunc::max 0 {*}[dict values $counts]] TX registers there."
 }
 
+# scan chains by clock leaf
+source $::env(HB_SCRIPTS)/scan_restitch.tcl
+
 # legalize, then time with the tree and repair
 detailed_placement
 source $::env(HB_SCRIPTS)/supply_connect.tcl
@@ -248,7 +363,7 @@ repair_clock_nets
 set_false_path -to [get_ports {tx0_* tx1_*}]
 
 estimate_parasitics -placement
-repair_timing_helper
+hb_repair_setup_then_hold
 detailed_placement
 source $::env(HB_SCRIPTS)/supply_connect.tcl
 estimate_parasitics -placement

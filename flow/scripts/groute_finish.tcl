@@ -11,3 +11,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_final_repair.rpt
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators
+
+# SRAM clock routes after the stage's last route (the first is checked in
+# groute_setup.tcl)
+source $::env(HB_SCRIPTS)/sram_clk_routes.tcl
+hb_sram_clk_route_check "at the end"

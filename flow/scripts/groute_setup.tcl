@@ -1,3 +1,6 @@
+source $::env(HB_SCRIPTS)/hold_repair.tcl
+source $::env(HB_SCRIPTS)/sram_clk_routes.tcl
+
 # clock nets route on M5 and above, signals on M2 to M7
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-$::env(MAX_ROUTING_LAYER)
 
@@ -25,7 +28,9 @@ foreach item $::env(HB_GRT_ADJUST) {
 
 # The stock script routes again after each repair without -allow_congestion and
 # stops on a single overflow there, so those routes take it too and the
-# overflow is left to the detailed router.
+# overflow is left to the detailed router. SRAM clock routes over
+# HB_SRAM_CLK_ROUTE_RATIO times their pins' distance stop the stage
+# (sram_clk_routes.tcl).
 if { [info commands ::hb_stock_global_route] eq "" } {
   rename ::global_route ::hb_stock_global_route
   proc ::global_route { args } {
@@ -33,6 +38,18 @@ if { [info commands ::hb_stock_global_route] eq "" } {
       lappend args -allow_congestion
     }
     ::hb_stock_global_route {*}$args
+    # The SRAM clock nets' routes are checked after the first route, before
+    # the repairs spend their time, and again at the end (groute_finish.tcl).
+    if { "-start_incremental" ni $args && "-end_incremental" ni $args && ![info exists ::hb_first_route_checked] &&
+         ![info exists ::hb_skip_route_check] } {
+      set ::hb_first_route_checked 1
+      hb_sram_clk_route_check "after the first route"
+      # make sram-clk-route-check ends the stage here
+      if { [info exists ::env(HB_STOP_AFTER_FIRST_ROUTE)] && $::env(HB_STOP_AFTER_FIRST_ROUTE) eq "1" } {
+        puts "sram-clk-route-check passed after the first route"
+        exit 0
+      }
+    }
   }
 }
 
@@ -48,7 +65,11 @@ if { [info commands ::hb_stock_repair_timing_helper] eq "" } {
   proc ::repair_timing_helper { args } {
     set ::clock_tree_built 1
     uplevel #0 [list source $::env(HB_SDC_FILE)]
-    ::hb_stock_repair_timing_helper {*}$args
+    if { [llength $args] } {
+      ::hb_stock_repair_timing_helper {*}$args
+    } else {
+      hb_repair_setup_then_hold ::hb_stock_repair_timing_helper
+    }
   }
 }
 

@@ -5,7 +5,10 @@
 # there, before any repair. It is a report, not a check: it fails only when it
 # cannot measure (no SRAM clock net, a net with no guides, a pin with no place).
 
+# the stage's own check of the routes would stop the session first
+set ::hb_skip_route_check 1
 source $::env(HB_SCRIPTS)/groute_setup.tcl
+source $::env(HB_SCRIPTS)/sram_clk_routes.tcl
 
 proc hb_sram_clk_guides { } {
   set block [ord::get_db_block]
@@ -36,14 +39,29 @@ proc hb_sram_clk_guides { } {
     }
     set length 0.0
     set layers {}
+    set upper 0.0
     foreach guide $guides {
       set box [$guide getBox]
-      set length [expr { $length + max([$box dx], [$box dy]) / double($dbu) }]
+      set piece [expr { max([$box dx], [$box dy]) / double($dbu) }]
+      set length [expr { $length + $piece }]
       set layer [[$guide getLayer] getName]
       if { $layer ni $layers } { lappend layers $layer }
+      if { [[$guide getLayer] getRoutingLevel] >= 5 } {
+        set upper [expr { $upper + $piece }]
+      }
     }
-    puts [format "%-12s pins %2d  manhattan %6.1f um  guides %6.1f um  ratio %4.1f  layers %s" \
-      $name [llength $xs] $manhattan $length [expr { $length / max($manhattan, 1.0) }] [join [lsort $layers] ,]]
+    # slew at the SRAM clock pins on the global routes, the worst corner
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+      if { [[[$iterm getInst] getMaster] isBlock] } {
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if { $pin ne "" } {
+          set slew [expr { max($slew, [get_property $pin slew_max]) }]
+        }
+      }
+    }
+    puts [format "%-12s pins %2d  manhattan %6.1f um  guides %6.1f um  ratio %4.1f  M5 up %6.1f um  slew %5.1f ps  layers %s" \
+      $name [llength $xs] $manhattan $length [expr { $length / max($manhattan, 1.0) }] $upper $slew [join [lsort $layers] ,]]
   }
   if { $count == 0 } {
     puts "sram-clk-guides: no net named sram_clk_*"
@@ -59,6 +77,12 @@ if { [info commands ::hb_guides_global_route] eq "" } {
   proc ::global_route { args } {
     ::hb_guides_global_route {*}$args
     if { "-start_incremental" ni $args && "-end_incremental" ni $args } {
+      estimate_parasitics -global_routing
+      foreach row [hb_sram_clk_routes] {
+        lassign $row name pins manhattan route upper grid
+        puts [format "%-12s route %6.1f um  grid %6.1f um  ratio %4.2f  M5 up %6.1f um" $name $route $grid \
+          [expr { $route / max($grid, 0.001) }] $upper]
+      }
       hb_sram_clk_guides
       exit 0
     }

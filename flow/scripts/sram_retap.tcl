@@ -1,6 +1,7 @@
 # SRAM clock taps by arrival.
 # Sourced by cts_finish.tcl once the constraints are read again with the tree
-# built and the parasitics estimated. Each SRAM's clock buffer (sram_clkbuf_N)
+# built and the parasitics estimated. Each SRAM's clock buffer (sram_clkbuf_N,
+# which in a channel feeds a second buffer at the pins, sram_clkpin_N)
 # was first fed two levels above the register leaf nearest the SRAM; here it
 # moves to the net of clk_core's free-running register tree whose arrival,
 # plus the buffer's and wires' delay to the SRAM's clock pins, comes nearest
@@ -44,8 +45,14 @@ set hb_target [lindex $hb_register_arrivals [expr { [llength $hb_register_arriva
 # the SRAM buffers and the pins that they clock
 set ::hb_sram_buffers {}
 foreach inst [$::hb_block getInsts] {
-  if { [regexp {^sram_clkbuf_[0-9]+$} [$inst getName]] } {
-    set pins [get_pins -of_objects [get_nets [[[$inst findITerm Y] getNet] getName]] -filter "direction == input"]
+  if { [regexp {^sram_clkbuf_([0-9]+)$} [$inst getName] -> number] } {
+    # through the buffer at the pins, where a channel has one
+    set clocked [[$inst findITerm Y] getNet]
+    set pin_buffer [$::hb_block findInst sram_clkpin_$number]
+    if { $pin_buffer != "NULL" } {
+      set clocked [[$pin_buffer findITerm Y] getNet]
+    }
+    set pins [get_pins -of_objects [get_nets [$clocked getName]] -filter "direction == input"]
     if { [llength $pins] < 2 } {
       utl::error FLW 965 "SRAM taps: [$inst getName] clocks [llength $pins] pins."
     }
