@@ -99,6 +99,24 @@ proc hb_channel_rows { } {
   return $made
 }
 
+# Removes the placement blockages that cover the given row boxes, and returns
+# how many went.
+proc hb_lift_channel_blockages { boxes } {
+  set lifted 0
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    foreach row_box $boxes {
+      if { [$box xMin] == [$row_box xMin] && [$box xMax] == [$row_box xMax] &&
+           [$box yMin] <= [$row_box yMin] && [$row_box yMax] <= [$box yMax] } {
+        odb::dbBlockage_destroy $blockage
+        incr lifted
+        break
+      }
+    }
+  }
+  return $lifted
+}
+
 # The rows leave again once the grid has given them rails, with their taps and
 # blockages, so that the placers never see them: with the rows in place, global
 # placement drew about 36 cells into each channel's far end, beyond the
@@ -122,17 +140,6 @@ proc hb_remove_channel_rows { } {
       incr taps
     }
   }
-  set blockages 0
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    foreach row_box $boxes {
-      if { [$box xMin] == [$row_box xMin] && [$box xMax] == [$row_box xMax] &&
-           [$box yMin] <= [$row_box yMin] && [$row_box yMax] <= [$box yMax] } {
-        odb::dbBlockage_destroy $blockage
-        incr blockages
-        break
-      }
-    }
-  }
+  set blockages [hb_lift_channel_blockages $boxes]
   utl::info FLW 996 "Channel rows: removed $rows rows, $taps taps and $blockages blockages until the tree is built."
 }

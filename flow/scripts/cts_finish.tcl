@@ -205,18 +205,7 @@ foreach row [$block getRows] {
     lappend channel_boxes [$row getBBox]
   }
 }
-set lifted 0
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  foreach row_box $channel_boxes {
-    if { [$box xMin] == [$row_box xMin] && [$box xMax] == [$row_box xMax] &&
-         [$box yMin] <= [$row_box yMin] && [$row_box yMax] <= [$box yMax] } {
-      odb::dbBlockage_destroy $blockage
-      incr lifted
-      break
-    }
-  }
-}
+set lifted [hb_lift_channel_blockages $channel_boxes]
 utl::info FLW 931 "Lifted $lifted placement blockages over [llength $channel_boxes] channel rows."
 set farthest 0
 set srams {}
