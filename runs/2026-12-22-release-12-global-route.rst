@@ -36,7 +36,7 @@ from it, and the runs that were judged at global route. Every run was made at
        hold cells as in r12-a
    * - r12-c
      - r12-b's placement
-     - see below
+     - final database, views, own checks, ``signoff run``
      - in each channel, a second buffer feeds the one at the pins
 
 Census of release 1.1
@@ -239,3 +239,49 @@ r12-c the worst TX pin, tx1_channel[3], launches from a register on
 clkbuf_leaf_3_clk_core_regs (318.5 ps at SS, a BUFx24 with 38 loads), while
 tx_fclk1's inverter hangs on clkbuf_leaf_2_clk_core_regs (277.4 ps): 41 ps of
 leaf skew, which the swaps may not cover.
+
+r12-c to the end
+----------------
+
+r12-c went on from its global-route database with ``make route`` and then
+``make signoff`` in the same build folder (22:14 to 00:05, beside other runs):
+detailed routing from 14,033 violations after the first iteration to 0 after
+the seventh (release 1.1: 14,064), the TX ECO from -35.6 ps to +3.2 ps with
+66 cells swapped to SLVT (release 1.1: -18 ps at global route, 83 swaps), and
+no hold ECO swap (hold +7.5 ps at FF; release 1.1 +4.6 ps). All eleven own
+checks passed on its final database:
+
+::
+
+   clk_core register file clock pin slew         59.0 ps  <= 80
+   clk_core insertion latest                    305.7 ps  <= 350
+   clk_core skew                                 52.7 ps  <= 80
+   HB4xp67_ASAP7_75t_R        1368 hold buffers
+   total   1390 hold buffers among 51928 standard cells, 2.7%
+   standard-cell area       7054.7 um2 (51928 cells)
+   SLVT     7060 cells  13.60%
+   tx0 setup slack                        3.4 ps  >= 0
+   tx1 setup slack                        3.2 ps  >= 0
+
+The worst clk_core path inside the block at SS (from any clk_core register
+clock pin to any clk_core register or SRAM data pin, mode func, on the
+extracted wires) is +42.8 ps, from u_engine1.u_ana_pipe.ha_channel[3] to
+wdata_in[9] of u_engine1.u_tables.g_bank[2].u_ana.u_macro: 3.5 ps worse than
+release 1.1's +46.3 ps, which this target holds. Two HB4xp67 hold cells on
+that path take 131.0 and 171.7 ps at SS (about 38 ps each at FF). The hold
+repair picks its cell by delay per area over both corners' least delay and
+keeps setup only above its margin of 0 ps, so the delay cells' slowness at SS
+reaches the SRAM write paths (the FF figure is the Liberty table's at light
+load; the SS figures are those of the path, with 1.9 and 7.4 fF of load). Not tried: a setup margin for the hold step
+alone, BUFx2 on paths near the bound, or threshold swaps of the delay cells
+on such paths after routing.
+
+Sign-off of r12-c: make's ``signoff run``, with handoff/ and runs/signoff.csv
+still release 1.1's, gave SIGNOFF FAIL on rebuilt (2 of 7 views equal) and
+record (cell area 7,054.7 against 7,243.8 um2) alone, 28 checks passing, the
+goals among them. With r12-c's views copied into handoff/ (``make handoff``
+and the two per-lane reports), ``signoff run --record`` on the same build gave
+SIGNOFF PASS: 29 passed, record not applicable as it wrote runs/signoff.csv.
+Figures: setup +3.2 ps (TX at SS), hold +7.5 ps (FF), cell area 7,054.7 um2,
+wire 4.776e5 um (release 1.1: 4.862e5), power 176.99 mW (177.12), IR drop
+1.64%.

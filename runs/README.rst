@@ -196,6 +196,42 @@ one corner a session. Area is the core.
      - 0
      - 0 after iteration 6
      - 136.836 x 205.200 (frozen)
+   * - census-1.1, clean clone
+     - 2e1933d (release 1.1's flow)
+     - global route (stopped in detailed routing); its databases for the hold-buffer census
+     - -1.4 (flow); +34.6 at SS without the TX ports, -18.0 with them
+     -
+     - -1.0 at FF (4,541 hold buffers)
+     - 0
+     -
+     - 136.836 x 205.200 (frozen)
+   * - r12-a, from census-1.1's placement
+     - working tree before 9841b97 (delay cells for hold repair, SRAM buffers inside the macro row)
+     - global route (stopped in detailed routing)
+     - not read
+     -
+     - 2,783 hold buffers
+     -
+     -
+     - 136.836 x 205.200 (frozen)
+   * - r12-b, from census-1.1's tap cells
+     - working tree before 9841b97 (channel rows, scan chains by leaf, one SRAM buffer at the pins)
+     - global route (stopped in detailed routing); its first attempt stopped at the SRAM clock route check
+     - -18.7 (flow)
+     - -424 (flow)
+     - 1,400 hold buffers; clk_core skew 93.9 ps at SS on the global routes (missed)
+     - 0
+     -
+     - 136.836 x 205.200 (frozen)
+   * - r12-c, from r12-b's placement
+     - 9841b97 (two buffers per channel SRAM), flow inputs as committed but for comments
+     - final database, GDS, views, own checks (all eleven pass), sign-off (see the record)
+     - +3.2 (signoff, TX at SS after the route-stage ECO, 66 cells to SLVT); +42.8 inside the block at SS
+     -
+     - +7.5 at FF (signoff); 1,390 hold buffers
+     - 0
+     - 0 after iteration 6
+     - 136.836 x 205.200 (frozen)
 
 Records:
 
@@ -217,6 +253,7 @@ Records:
 * `Release-8, the release run (release 1.0) <2026-12-22-release-8.rst>`_
 * `Release-9, scan inputs buffered at their pins <2026-12-22-release-9.rst>`_
 * `Release-10, the clean run of release 1.1 <2026-12-22-release-10.rst>`_
+* `Release 1.2 at global route: the hold buffers' cause and the SRAM clocks (census-1.1, r12-a, r12-b, r12-c) <2026-12-22-release-12-global-route.rst>`_
 
 ``signoff.csv`` is written by ``signoff run --record`` (release-9's run on its
 final database; release-7's and release-8's runs had written the file before

@@ -3,17 +3,17 @@ hatchettite_bert,bench_full_load_end_ns,9849.5
 hatchettite_bert,bench_full_load_start_ns,6640.9
 hatchettite_bert,bench_throughput_gbps,238.88
 hatchettite_bert,bench_tx_latency_cycles,5
-hatchettite_bert,cell_area_um2,7243.8
+hatchettite_bert,cell_area_um2,7054.72
 hatchettite_bert,core_area_um2,28078.7
 hatchettite_bert,die_area_um2,28822.2
 hatchettite_bert,excepted_endpoints,2404
 hatchettite_bert,exceptions,14
-hatchettite_bert,hold_slack_ns,0.004613
+hatchettite_bert,hold_slack_ns,0.007533
 hatchettite_bert,max_delays_ns,1
 hatchettite_bert,multicycles,-1
 hatchettite_bert,period_ns,1.07167
-hatchettite_bert,power_mw,177.122
-hatchettite_bert,setup_slack_ns,0.003068
+hatchettite_bert,power_mw,176.989
+hatchettite_bert,setup_slack_ns,0.003172
 hatchettite_bert,synth_cells,50248
 hatchettite_bert,timed_endpoints,31970
-hatchettite_bert,wire_length_um,486169
+hatchettite_bert,wire_length_um,477558
