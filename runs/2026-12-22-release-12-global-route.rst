@@ -285,3 +285,30 @@ SIGNOFF PASS: 29 passed, record not applicable as it wrote runs/signoff.csv.
 Figures: setup +3.2 ps (TX at SS), hold +7.5 ps (FF), cell area 7,054.7 um2,
 wire 4.776e5 um (release 1.1: 4.862e5), power 176.99 mW (177.12), IR drop
 1.64%.
+
+Commit 0b45df0 moved the lifting of the channel rows'
+blockages into one procedure. Run r12-d (below) was made with it from r12-c's
+synthesis: its floorplan database with the grid (2_4_floorplan_pdn.odb) and
+its placed database (3_place.odb) have the same SHA-1 as r12-c's.
+
+r12-d: a setup margin for the hold step
+---------------------------------------
+
+r12-d is r12-c's flow with HB_HOLD_SETUP_MARGIN_PS=50 in the environment
+(hold_repair.tcl: a setup margin of 50 ps for the hold step alone; the flow
+leaves it unset), from r12-c's synthesis to global route, where it was
+stopped. Worst clk_core path inside the block at SS on the global routes
+(mode func, the same measure as above):
+
+::
+
+   r12-c  INNER func SS 39.1 ps from u_ring_access.slot_channel[0]$_DFFE_PP_/QN to u_engine1.u_tables.g_bank[2].u_ana.u_macro/wdata_in[9]
+   r12-d  INNER func SS 39.6 ps from u_ring_access.slot_channel[0]$_DFFE_PP_/QN to u_engine1.u_tables.g_bank[2].u_ana.u_macro/wdata_in[9]
+
+with 1,387 hold buffers (r12-c 1,390) and hold +13.0 ps at FF in both. The
+margin changes almost nothing: OpenROAD's hold repair weighs the setup slack
+before a buffer goes in against the hold it lacks, and a delay cell costs far
+more at SS than it gives at FF, so a path with 50 ps of setup slack can still
+take a cell that leaves it at 40. The remedy has to look at the cell's delay
+at SS: BUFx2 where setup is near the bound, or threshold swaps of the delay
+cells on such paths after routing. Not tried yet.

@@ -232,6 +232,15 @@ one corner a session. Area is the core.
      - 0
      - 0 after iteration 6
      - 136.836 x 205.200 (frozen)
+   * - r12-d, from r12-c's synthesis
+     - the commit after 401f41b, run with HB_HOLD_SETUP_MARGIN_PS=50 (a setup margin for the hold step)
+     - global route (stopped in detailed routing); floorplan and placement byte for byte r12-c's
+     - +39.6 inside the block at SS (r12-c +39.1 at global route)
+     -
+     - +13.0 at FF; 1,387 hold buffers
+     -
+     -
+     - 136.836 x 205.200 (frozen)
 
 Records:
 

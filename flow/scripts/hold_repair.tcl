@@ -17,10 +17,17 @@ proc hb_hold_cells { } {
   return $cells
 }
 
+# HB_HOLD_SETUP_MARGIN_PS, where set, is the setup margin of the hold step
+# alone: a hold buffer goes in only where the path keeps that much setup slack.
+# The flow leaves it unset (the step then keeps SETUP_SLACK_MARGIN, 0 ps).
 proc hb_repair_setup_then_hold { {helper repair_timing_helper} } {
   $helper -setup
   set cells [hb_hold_cells]
   unset_dont_use $cells
-  $helper -hold
+  if { [info exists ::env(HB_HOLD_SETUP_MARGIN_PS)] && $::env(HB_HOLD_SETUP_MARGIN_PS) ne "" } {
+    $helper -hold -setup_margin $::env(HB_HOLD_SETUP_MARGIN_PS)
+  } else {
+    $helper -hold
+  }
   set_dont_use $cells
 }

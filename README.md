@@ -87,6 +87,7 @@ kit's delay cells HB1xp67 to HB4xp67. On r12-c's final database, with the extrac
   wdata_in[9] of u_engine1.u_tables.g_bank[2].u_ana.u_macro), 3.5 ps worse than release 1.1's +46.3 ps. Two
   HB4xp67 hold cells on it take 131 and 172 ps at SS, against about 38 ps at FF in the Liberty table: the hold
   repair picks the cell by its delay per area over the corners' least delay, and setup only has to stay above zero.
+  A 50 ps setup margin for the hold step alone (run r12-d, stopped at global route) changed the path by 0.5 ps.
 r12-c's sign-off: make's `signoff run` (handoff/ and runs/signoff.csv still release 1.1's) gave SIGNOFF FAIL on
 rebuilt and record alone (28 passed; the views and the cell area had changed, 7,054.7 against 7,243.8 um2); with
 r12-c's views copied into handoff/, `signoff run --record` on the same build gave **SIGNOFF PASS** (29 passed; record
@@ -195,8 +196,9 @@ Verilog 13, Python 3.11, rumur for `make model`, and ImageMagick's `convert` for
 | `make hold-census` | the hold buffers by endpoint class and by stage, and the hold check at the endpoints they serve, at FF on `REPORT_ODB`; a report with no bound |
 | `make layout-picture` | the picture of the final routed layout at the top of this file |
 
-A CI run takes 17 to 24 minutes on a clean clone with an empty HOME, most of it the flow (global placement alone 6
-minutes at 8 threads, beside the function checks): 17.4 minutes at eccb177 with the machine otherwise idle; 20.9
+A CI run takes 12 to 24 minutes on a clean clone with an empty HOME, most of it the flow (global placement alone 6
+minutes at 8 threads, beside the function checks): 12.3 minutes at 401f41b and 12.7 at 0b45df0, beside other runs of
+the flow on a faster machine; 17.4 minutes at eccb177 with the machine otherwise idle; 20.9
 minutes at ab83a41 (whose change CI does not reach, as it
 stops after placement), beside release-9's own sign-off runs; 20.6 minutes at 68887ce, beside release-8's final
 stage and own checks; and 23.6 minutes at ba809a7 with the machine otherwise idle (synthesis 3.4, floorplan 3.1, placement 13.0,
