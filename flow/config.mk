@@ -179,6 +179,15 @@ export HB_ECO_HOLD_MARGIN_PS = 3
 export PRE_FINAL_REPORT_TCL = $(HB_SCRIPTS)/final_eco.tcl
 export HB_HOLD_ECO_MARGIN_PS = 3
 export HB_HOLD_ECO_SETUP_MARGIN_PS = 3
+# Ahead of that, the clk_core paths inside the block that the hold repair's
+# delay cells took near their setup bound at SS (run r12-c: +42.8 ps, two
+# HB4xp67 taking 303 ps at SS) get threshold swaps to LVT, planned at SS alone
+# for every path under the first margin (which lies above release 1.1's
+# +46.3 ps), each taken back where a path through the cell falls under the
+# second at SS or at FF (above the hold ECO's 3 ps, so that the hold ECO has
+# no swap of this one to undo).
+export HB_INNER_ECO_MARGIN_PS = 55
+export HB_INNER_ECO_HOLD_MARGIN_PS = 8
 
 $(HB_RESULTS)/1_synth.odb: $(HB_SDC_FILE)
 $(HB_RESULTS)/1_2_yosys.v: $(call hb_stamp,synth,$(SYNTH_ARGS))
@@ -207,5 +216,5 @@ $(HB_RESULTS)/5_2_route.odb: $(HB_SCRIPTS)/route_eco.tcl $(HB_SCRIPTS)/tx_eco.tc
   $(HB_SCRIPTS)/eco_procs.tcl \
   $(HB_SDC_FILE) $(call hb_stamp,route,$(HB_ECO_MARGIN_PS) $(HB_ECO_HOLD_MARGIN_PS) $(DETAILED_ROUTE_END_ITERATION) $(SKIP_ANTENNA_REPAIR_POST_DRT))
 $(WORK_HOME)/logs/asap7/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(HB_SCRIPTS)/final_eco.tcl $(HB_SCRIPTS)/eco_procs.tcl \
-  $(HB_SCRIPTS)/hold_eco.tcl $(HB_SCRIPTS)/supply_rc.tcl $(HB_SCRIPTS)/report_setup.tcl $(HB_SDC_FILE) \
-  $(call hb_stamp,final,$(HB_HOLD_ECO_MARGIN_PS) $(HB_HOLD_ECO_SETUP_MARGIN_PS))
+  $(HB_SCRIPTS)/hold_eco.tcl $(HB_SCRIPTS)/inner_eco.tcl $(HB_SCRIPTS)/supply_rc.tcl $(HB_SCRIPTS)/report_setup.tcl $(HB_SDC_FILE) \
+  $(call hb_stamp,final,$(HB_HOLD_ECO_MARGIN_PS) $(HB_HOLD_ECO_SETUP_MARGIN_PS) $(HB_INNER_ECO_MARGIN_PS) $(HB_INNER_ECO_HOLD_MARGIN_PS))

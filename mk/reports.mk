@@ -4,7 +4,7 @@ REPORTS_THREADS ?= 4
 REPORT_STAGES = 6_final 5_2_route 5_1_grt 4_1_cts
 REPORT_ODB ?= $(firstword $(wildcard $(foreach stage,$(REPORT_STAGES),$(HB_RESULTS)/$(HB_VARIANT)/$(stage).odb)))
 
-.PHONY: lane-report clock-report port-hold-report port-hold-func port-hold-shift hold-near-report \
+.PHONY: lane-report clock-report inner-setup-report port-hold-report port-hold-func port-hold-shift hold-near-report \
   hold-near-func hold-near-shift
 
 # Runs a report script on $(REPORT_ODB) in one session per corner, both corners
@@ -20,7 +20,7 @@ reports-openroad = \
 	status=0; \
 	for corner in ss ff; do \
 	  log=$(REPORTS_BUILD)/$(1)_$$corner.log; \
-	  HB_REPORT_CORNER=$$corner HB_REPORT_DB=$(REPORT_ODB) HB_REPORT_DIR=$(REPORTS_BUILD) \
+	  HB_REPORT_CORNER=$$corner HB_REPORT_DB=$(call report-path,$(REPORT_ODB)) HB_REPORT_DIR=$(REPORTS_BUILD) \
 	    timeout $(REPORTS_TIME_LIMIT) openroad -exit -no_init -no_splash -threads $(REPORTS_THREADS) $(2) \
 	    > $$log 2>&1; \
 	  result=$$?; \
@@ -33,6 +33,9 @@ reports-openroad = \
 	done; \
 	exit $$status
 
+# a database in the checkout is named by its path there, so that a report
+# reads the same from any checkout
+report-path = $(patsubst $(CURDIR)/%,%,$(1))
 report-header = ^(corner|database|parasitics) +[^ ]
 report-value = +-?[0-9]+(\.[0-9])? +(ps +)?
 
@@ -44,6 +47,12 @@ lane-report:
 
 clock-report:
 	@$(call reports-openroad,clock,flow/scripts/clock_report.tcl,$(report-header)|^(clk_core|rx_fclk[01]|ring_clk) [a-z ]+$(report-value)(<= [0-9]+|info)(  missed)?$$|^clock report (passed|failed))
+
+# Worst clk_core path inside the block, mode func: at SS at least release
+# 1.1's +46.3 ps (flow/scripts/inner_setup.tcl).
+inner-setup-report: export HB_INNER_SETUP_LIMIT_PS ?= 46.3
+inner-setup-report:
+	@$(call reports-openroad,inner-setup,flow/scripts/inner_setup.tcl,$(report-header)|^clk_core inner setup $(report-value)(>= [0-9.]+|info)(  missed)?$$|^clk_core inner path from [^ ]+ to [^ ]+$$|^inner-setup report (passed|failed))
 
 # Scan port hold on the global routes, one mode a session. The bound lies above
 # the spread of the estimate against extraction found on a port path in run
