@@ -10,7 +10,7 @@ if {[info exists ::env(HB_LANE_REPORT_DIR)] && $::env(HB_LANE_REPORT_DIR) ne ""}
 }
 file mkdir $lane_dir
 set report [open $lane_dir/hatchettite_bert_lanes_[string tolower $corner].txt w]
-puts $report "lane report by flow/scripts/lane_report.tcl on [file normalize $database] at $corner"
+puts $report "lane report by flow/scripts/lane_report.tcl on $database at $corner"
 set paths $out/lane_[string tolower $corner]_paths.rpt
 file delete $paths
 
