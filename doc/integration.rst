@@ -158,8 +158,8 @@ would add that cell's delay to every arc of a port, clock ports included, and
 the chip must set its own drivers on the block's inputs. OpenSTA writes scalar
 arcs, valid at one input slew, so each input is given instead the slew that the
 SDC's driver (BUFx4) gives at that pin on the flat design, and the arcs hold
-for drivers of about that slew: 49 to 79 ps at the clock pins and 13 to 91 ps
-at the data pins at SS.
+for drivers of about that slew: 48 to 78 ps at the clock pins and 13 to 91 ps
+at the data pins at SS on release-12.
 
 OpenSTA writes the model with the derates set aside. The setup and hold arcs
 of the inputs are therefore worked out again from the derated paths, 5% on
@@ -170,10 +170,8 @@ are left as OpenSTA writes them.
 
 The port budgets of *Hatchettite-BERT interface* count from the mean clock
 arrival at the block's registers. At the block's clock pins that arrival is as
-follows, in ps, for release-7. Release-9, whose views handoff/ holds, has the
-same clock tree; sign-off's mean register arrival moved by 1.5 ps at most
-between the two (clk_core 267.2 against 268.7 ps at SS); the Liberty model
-carries release-9's own figures:
+follows, in ps, for release-12, whose views handoff/ holds and whose Liberty
+model carries these figures:
 
 .. list-table::
    :header-rows: 1
@@ -184,25 +182,25 @@ carries release-9's own figures:
      - FF early
      - FF late
    * - clk_core
-     - 250.2
-     - 287.3
-     - 160.6
-     - 183.6
+     - 246.6
+     - 283.4
+     - 159.7
+     - 182.4
    * - rx_fclk0
-     - 116.1
-     - 138.9
-     - 70.2
-     - 82.4
+     - 115.3
+     - 137.8
+     - 69.7
+     - 81.8
    * - rx_fclk1
-     - 120.1
-     - 143.8
-     - 73.6
-     - 86.5
+     - 118.9
+     - 142.3
+     - 72.5
+     - 84.9
    * - ring_clk
-     - 121.4
-     - 139.8
-     - 76.2
-     - 87.3
+     - 121.1
+     - 139.3
+     - 76.1
+     - 87.2
 
 Against the block's clock pin, an input budget is the interface budget plus
 the late arrival for -max and plus the early arrival for -min. An output
@@ -227,11 +225,9 @@ same SDC. Each corner is timed in a session of its own. The worst setup and
 hold slack of every group of ports must agree within 5 ps, and the check fails
 on a group outside that tolerance or without a timed path.
 
-On release-9's final database (commit ab83a41, whose stitching step puts
-each chain's input buffer at its scan_in pin), the check passes at both
+On release-12's final database (commit f52d9e4), the check passes at both
 corners with the tolerance unchanged at 5 ps. The differences are as follows
-(model less flat, in ps; see the run record *Release-9, scan inputs buffered
-at their pins*):
+(model less flat, in ps):
 
 .. list-table::
    :header-rows: 1
@@ -244,53 +240,55 @@ at their pins*):
      - FF hold
    * - request
      - req0_*, req1_*
-     - +3.9
-     - -3.4
-     - +3.0
-     - -3.1
+     - +4.1
+     - -3.7
+     - +3.3
+     - -3.3
    * - RX lanes
      - rx0_*, rx1_*
      - +4.5
-     - -1.4
+     - -1.1
      - +2.5
-     - -1.7
+     - -1.5
    * - alarms
      - lop0_*, lop1_*
-     - -2.3
+     - -0.4
      - not modelled
-     - -2.2
+     - -0.5
      - not modelled
    * - ring in
      - ring_in_*
-     - -0.6
-     - -2.3
-     - -0.2
+     - -0.8
      - -1.5
+     - -0.5
+     - -1.4
    * - ring out
      - ring_out_*
-     - -3.9
+     - -4.5
      - not modelled
-     - -1.8
+     - -0.7
      - not modelled
    * - scan in
      - scan_in[7:0]
-     - +4.0
-     - -1.3
-     - +3.1
+     - +4.3
      - -1.4
+     - +3.3
+     - -3.3
    * - scan out
      - scan_out[7:0]
-     - -3.3
+     - -3.8
      - not modelled
-     - -2.7
+     - -3.0
      - not modelled
 
 On release-7's layout, where each chain's input buffer stood beside its first
 flop, 1 to 131 um from the pin, the model gave scan-input hold at SS 8.0 ps
 more slack than the flat timing (43.9 against 35.9 ps, scan_in[2]): the
 scalar model times a long boundary net as a ramp at the pin through its RC,
-and the flat timing as the load of the driver. With the buffer at the pin
-the boundary net is a few micrometres long and the two agree within 1.4 ps.
+and the flat timing as the load of the driver. Since release-9 the buffer
+stands at the pin (run record *Release-9, scan inputs buffered at their
+pins*), and the boundary net is a few micrometres long. On release-12 the
+two agree within 1.4 ps at SS and 3.3 ps at FF.
 A difference within the tolerance can still change the sign of a slack near
 zero, so a slack within 5 ps of zero on the model is to be confirmed on the
 final netlist with its SPEF. Figures of paths through the SRAM macros rest on

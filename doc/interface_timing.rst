@@ -14,11 +14,11 @@ specified in *Hatchettite-BERT interface*, and the views handed to the chip in
 
 .. note::
 
-   Every figure is from run release-7, on its final database with parasitics
-   extracted from the detailed routes (6_final.spef), one corner and one mode
-   a session, as written by ``make interface-report`` (mode func unless a
-   table says shift). A later run replaces the figures with those of its own
-   report.
+   Every figure is from run release-12, the clean release run of release 1.2
+   (commit f52d9e4), on its final database with parasitics extracted from the
+   detailed routes (6_final.spef), one corner and one mode a session, as
+   written by ``make interface-report`` (mode func unless a table says shift).
+   A later run replaces the figures with those of its own report.
 
 
 Figures
@@ -50,7 +50,7 @@ allowance for jitter. Every figure assumes the driver and load given in
 
 A figure that rests on a path through a fakeregfile_128x64 is an estimate,
 because the register file has a typical view only. The report marks such a
-line ``estimate``, and the sheet marks the figure the same way. In release-7
+line ``estimate``, and the sheet marks the figure the same way. In release-12
 no path of any port group runs through a register file, so every figure below
 is from the SS and FF views of the cells.
 
@@ -79,36 +79,36 @@ register files.
      - FF max (ps)
    * - clk_core
      - 4,176
-     - 219.7
-     - 268.7
-     - 316.4
-     - 142.2
-     - 172.1
-     - 225.3
+     - 220.2
+     - 265.0
+     - 305.7
+     - 140.8
+     - 171.0
+     - 210.7
    * - rx_fclk0
      - 1,296
-     - 52.5
-     - 127.5
-     - 160.8
-     - 28.4
-     - 76.3
-     - 96.6
+     - 52.1
+     - 126.5
+     - 158.4
+     - 28.3
+     - 75.8
+     - 94.8
    * - rx_fclk1
      - 1,296
-     - 54.5
-     - 131.9
-     - 167.8
-     - 29.5
-     - 80.1
-     - 107.4
+     - 54.0
+     - 130.6
+     - 161.8
+     - 29.2
+     - 78.7
+     - 100.0
    * - ring_clk
      - 343
-     - 115.1
-     - 130.6
-     - 149.1
-     - 71.2
-     - 81.8
-     - 95.4
+     - 114.2
+     - 130.2
+     - 146.6
+     - 70.5
+     - 81.7
+     - 94.2
 
 The capture flops of each RX lane sit on four buffers next to the rx_fclk pin,
 so the RX window is taken on a much shorter insertion than the mean of the
@@ -127,15 +127,15 @@ clk_core pin to the falling edge at the tx_fclk pin.
      - FF min (ps)
      - FF max (ps)
    * - tx_fclk0
-     - 377.1
-     - 436.1
-     - 241.3
-     - 278.3
+     - 356.4
+     - 412.6
+     - 226.4
+     - 261.6
    * - tx_fclk1
-     - 346.1
-     - 399.5
-     - 212.2
-     - 244.5
+     - 339.4
+     - 392.2
+     - 210.1
+     - 242.3
 
 
 RX lanes
@@ -157,28 +157,28 @@ setup and 170 ps of hold in every row.
      - Hold margin (ps)
    * - rx0
      - SS
-     - 17.0
-     - 63.9
-     - 153.0
-     - 106.1
+     - 17.3
+     - 63.0
+     - 152.7
+     - 107.0
    * - rx0
      - FF
-     - 20.6
-     - 43.6
-     - 149.4
-     - 126.4
+     - 20.7
+     - 43.2
+     - 149.3
+     - 126.8
    * - rx1
      - SS
-     - 14.9
-     - 69.0
-     - 155.1
-     - 101.0
+     - 15.4
+     - 67.8
+     - 154.6
+     - 102.2
    * - rx1
      - FF
-     - 19.4
-     - 46.9
-     - 150.6
-     - 123.1
+     - 19.7
+     - 46.5
+     - 150.3
+     - 123.5
 
 The figures are the worst over the lane's 142 pins. The margins are what the
 chip's route may spend on skew between a lane and its rx_fclk. Data that
@@ -206,28 +206,28 @@ path's pessimism removed, so they are smaller than 70 ps less the change.
      - Hold margin (ps)
    * - tx0
      - SS
-     - -26.0
-     - 32.8
-     - 3.0
-     - 20.4
+     - -21.3
+     - 31.4
+     - 3.4
+     - 25.3
    * - tx0
      - FF
-     - -12.2
-     - 22.8
-     - 12.3
-     - 38.9
+     - -8.6
+     - 22.2
+     - 12.0
+     - 43.6
    * - tx1
      - SS
-     - -23.0
-     - 29.0
-     - 3.1
-     - 26.1
+     - -18.9
+     - 37.1
+     - 3.2
+     - 30.9
    * - tx1
      - FF
-     - -6.6
-     - 24.2
-     - 12.0
-     - 50.5
+     - -6.1
+     - 25.5
+     - 11.0
+     - 51.0
 
 The mapper samples on the rising edge of tx_fclk, half a period (535.8 ps)
 after the falling edge. At the block's pins that leaves half a period less the
@@ -257,36 +257,36 @@ early clock, which is the given setup and hold below.
      - Hold margin (ps)
    * - req0
      - SS
-     - 264.4
-     - 23.2
-     - 241.2
-     - 250.2
-     - 143.5
-     - 106.7
+     - 268.3
+     - 92.5
+     - 175.8
+     - 246.6
+     - 135.3
+     - 111.3
    * - req0
      - FF
-     - 368.0
-     - -32.5
-     - 400.5
-     - 160.6
-     - 137.5
-     - 23.1
+     - 369.3
+     - -6.0
+     - 375.3
+     - 159.7
+     - 130.1
+     - 29.6
    * - req1
      - SS
-     - 264.4
-     - -22.5
-     - 286.9
-     - 250.2
-     - 171.7
-     - 78.5
+     - 268.3
+     - 85.1
+     - 183.2
+     - 246.6
+     - 99.5
+     - 147.1
    * - req1
      - FF
-     - 368.0
-     - -45.4
-     - 413.4
-     - 160.6
-     - 139.5
-     - 21.1
+     - 369.3
+     - -3.8
+     - 373.1
+     - 159.7
+     - 105.8
+     - 53.9
 
 Against the clk_core pin the block needs each request from the setup need
 before the edge (after the edge where the need is negative) to the hold need
@@ -313,28 +313,28 @@ The loss-of-pattern alarms leave on the north edge with an output budget of
      - Hold margin (ps)
    * - lop0
      - SS
-     - 392.2
-     - 512.2
-     - 391.8
-     - 133.9
+     - 381.2
+     - 523.9
+     - 376.2
+     - 126.6
    * - lop0
      - FF
-     - 237.8
-     - 302.7
-     - 497.6
-     - 69.1
+     - 230.1
+     - 311.5
+     - 487.6
+     - 62.4
    * - lop1
      - SS
-     - 452.3
-     - 564.5
-     - 339.4
-     - 194.1
+     - 462.8
+     - 576.7
+     - 323.4
+     - 208.2
    * - lop1
      - FF
-     - 275.7
-     - 352.7
-     - 447.6
-     - 107.0
+     - 291.6
+     - 354.7
+     - 444.4
+     - 123.8
 
 
 Ring
@@ -356,20 +356,20 @@ The inputs are stated like the request ports, the outputs like the alarms.
      - Hold margin (ps)
    * - ring_in
      - SS
-     - 4,260.2
-     - 618.2
-     - 3,642.0
-     - 121.4
-     - 95.0
-     - 26.4
+     - 4,260.7
+     - 606.9
+     - 3,653.8
+     - 121.1
+     - 94.8
+     - 26.3
    * - ring_in
      - FF
-     - 4,312.7
-     - 324.2
-     - 3,988.5
-     - 76.2
-     - 69.2
-     - 7.0
+     - 4,312.8
+     - 319.9
+     - 3,992.9
+     - 76.1
+     - 66.5
+     - 9.6
 
 .. list-table::
    :header-rows: 1
@@ -382,16 +382,16 @@ The inputs are stated like the request ports, the outputs like the alarms.
      - Hold margin (ps)
    * - ring_out
      - SS
-     - 313.2
-     - 397.0
-     - 4,117.8
-     - 183.8
+     - 315.9
+     - 391.5
+     - 4,122.8
+     - 186.8
    * - ring_out
      - FF
-     - 178.1
-     - 225.0
-     - 4,237.3
-     - 93.9
+     - 179.2
+     - 221.9
+     - 4,240.3
+     - 95.1
 
 
 Scan ports
@@ -420,131 +420,131 @@ shift), and it must change only while the clocks are stopped.
    * - scan_in[0]
      - clk_core
      - SS
-     - -16.9
-     - 6,729.6
-     - 250.2
-     - 146.9
-     - 103.3
+     - 45.9
+     - 6,670.7
+     - 246.6
+     - 115.6
+     - 131.0
    * - scan_in[0]
      - clk_core
      - FF
-     - -46.9
-     - 6,863.3
-     - 160.6
-     - 133.5
-     - 27.1
+     - -20.8
+     - 6,838.4
+     - 159.7
+     - 118.2
+     - 41.5
    * - scan_in[1]
      - clk_core
      - SS
-     - -59.4
-     - 6,772.1
-     - 250.2
-     - 177.2
-     - 73.0
+     - -84.2
+     - 6,800.8
+     - 246.6
+     - 205.4
+     - 41.2
    * - scan_in[1]
      - clk_core
      - FF
-     - -51.8
-     - 6,868.2
-     - 160.6
-     - 129.0
+     - -59.6
+     - 6,877.2
+     - 159.7
+     - 137.1
+     - 22.6
+   * - scan_in[2]
+     - clk_core
+     - SS
+     - -90.4
+     - 6,807.0
+     - 246.6
+     - 215.0
      - 31.6
    * - scan_in[2]
      - clk_core
-     - SS
-     - -100.9
-     - 6,813.6
-     - 250.2
-     - 214.3
-     - 35.9
-   * - scan_in[2]
-     - clk_core
      - FF
-     - -63.4
-     - 6,879.8
-     - 160.6
-     - 141.0
-     - 19.6
+     - -69.4
+     - 6,887.0
+     - 159.7
+     - 147.1
+     - 12.6
    * - scan_in[3]
      - clk_core
      - SS
-     - -93.1
-     - 6,805.8
-     - 250.2
-     - 208.9
-     - 41.3
+     - -59.8
+     - 6,776.4
+     - 246.6
+     - 194.2
+     - 52.4
    * - scan_in[3]
      - clk_core
      - FF
-     - -60.9
+     - -50.7
+     - 6,868.3
+     - 159.7
+     - 132.2
+     - 27.5
+   * - scan_in[4]
+     - clk_core
+     - SS
+     - -85.6
+     - 6,802.2
+     - 246.6
+     - 202.4
+     - 44.2
+   * - scan_in[4]
+     - clk_core
+     - FF
+     - -56.7
+     - 6,874.3
+     - 159.7
+     - 140.4
+     - 19.3
+   * - scan_in[5]
+     - rx_fclk0
+     - SS
+     - 94.4
+     - 6,767.8
+     - 115.3
+     - 17.0
+     - 98.3
+   * - scan_in[5]
+     - rx_fclk0
+     - FF
+     - 40.9
      - 6,877.3
-     - 160.6
-     - 138.8
-     - 21.8
-   * - scan_in[4]
-     - clk_core
-     - SS
-     - -82.9
-     - 6,795.6
-     - 250.2
-     - 196.8
-     - 53.4
-   * - scan_in[4]
-     - clk_core
-     - FF
-     - -53.2
-     - 6,869.6
-     - 160.6
-     - 133.5
-     - 27.1
-   * - scan_in[5]
-     - rx_fclk0
-     - SS
-     - 35.2
-     - 6,825.9
-     - 116.1
-     - 69.3
-     - 46.8
-   * - scan_in[5]
-     - rx_fclk0
-     - FF
-     - 14.0
-     - 6,903.6
-     - 70.2
-     - 56.1
-     - 14.1
+     - 69.7
+     - 33.4
+     - 36.3
    * - scan_in[6]
      - rx_fclk1
      - SS
-     - 22.6
-     - 6,833.6
-     - 120.1
-     - 78.1
-     - 42.0
+     - 25.5
+     - 6,832.2
+     - 118.9
+     - 91.5
+     - 27.4
    * - scan_in[6]
      - rx_fclk1
      - FF
-     - 8.8
-     - 6,904.7
-     - 73.6
-     - 60.9
-     - 12.7
+     - 14.8
+     - 6,900.3
+     - 72.5
+     - 58.3
+     - 14.2
    * - scan_in[7]
      - ring_clk
      - SS
-     - 68.1
-     - 6,792.1
-     - 121.4
-     - 25.8
-     - 95.6
+     - 62.6
+     - 6,798.1
+     - 121.1
+     - 35.8
+     - 85.3
    * - scan_in[7]
      - ring_clk
      - FF
-     - 51.9
-     - 6,860.8
-     - 76.2
-     - 20.5
-     - 55.7
+     - 39.2
+     - 6,873.6
+     - 76.1
+     - 32.8
+     - 43.3
 
 .. list-table::
    :header-rows: 1
@@ -559,118 +559,118 @@ shift), and it must change only while the clocks are stopped.
    * - scan_out[0]
      - clk_core
      - SS
-     - 478.4
-     - 558.8
-     - 6,703.5
-     - 220.1
+     - 475.1
+     - 559.1
+     - 6,699.3
+     - 220.5
    * - scan_out[0]
      - clk_core
      - FF
-     - 293.5
-     - 338.1
-     - 6,820.5
-     - 124.9
+     - 297.0
+     - 344.5
+     - 6,812.9
+     - 129.3
    * - scan_out[1]
      - clk_core
      - SS
-     - 472.3
+     - 472.7
      - 547.4
-     - 6,714.9
-     - 214.1
+     - 6,711.0
+     - 218.1
    * - scan_out[1]
      - clk_core
      - FF
-     - 286.2
-     - 329.0
-     - 6,829.7
-     - 117.5
+     - 291.3
+     - 335.6
+     - 6,821.7
+     - 123.5
    * - scan_out[2]
      - clk_core
      - SS
-     - 474.3
-     - 548.6
-     - 6,713.6
-     - 216.0
+     - 476.9
+     - 552.2
+     - 6,706.1
+     - 222.3
    * - scan_out[2]
      - clk_core
      - FF
-     - 285.3
-     - 328.9
-     - 6,829.8
-     - 116.7
+     - 289.2
+     - 333.9
+     - 6,823.5
+     - 121.4
    * - scan_out[3]
      - clk_core
      - SS
-     - 555.0
-     - 644.3
-     - 6,618.0
-     - 296.8
+     - 552.9
+     - 643.2
+     - 6,615.2
+     - 298.3
    * - scan_out[3]
      - clk_core
      - FF
-     - 331.0
-     - 385.8
-     - 6,772.8
-     - 162.4
+     - 331.9
+     - 387.2
+     - 6,770.2
+     - 164.2
    * - scan_out[4]
      - clk_core
      - SS
-     - 535.2
-     - 625.4
-     - 6,636.9
-     - 277.0
+     - 529.2
+     - 618.9
+     - 6,639.5
+     - 274.6
    * - scan_out[4]
      - clk_core
      - FF
-     - 329.6
-     - 383.9
-     - 6,774.8
-     - 161.0
+     - 326.5
+     - 380.0
+     - 6,777.4
+     - 158.7
    * - scan_out[5]
      - rx_fclk0
      - SS
-     - 363.1
-     - 429.5
-     - 6,684.4
-     - 239.0
+     - 367.6
+     - 434.2
+     - 6,678.6
+     - 244.4
    * - scan_out[5]
      - rx_fclk0
      - FF
-     - 212.9
-     - 250.5
-     - 6,806.9
-     - 134.7
+     - 214.8
+     - 252.9
+     - 6,803.9
+     - 137.2
    * - scan_out[6]
      - rx_fclk1
      - SS
-     - 352.4
-     - 421.2
-     - 6,697.6
-     - 224.2
+     - 357.3
+     - 423.0
+     - 6,694.4
+     - 230.4
    * - scan_out[6]
      - rx_fclk1
      - FF
-     - 209.9
-     - 246.8
-     - 6,814.7
-     - 128.3
+     - 213.3
+     - 251.9
+     - 6,808.0
+     - 132.7
    * - scan_out[7]
      - ring_clk
      - SS
-     - 442.1
-     - 515.0
-     - 6,599.8
-     - 312.8
+     - 412.8
+     - 479.8
+     - 6,634.5
+     - 283.7
    * - scan_out[7]
      - ring_clk
      - FF
-     - 258.3
-     - 302.7
-     - 6,759.6
-     - 174.1
+     - 236.2
+     - 275.1
+     - 6,787.1
+     - 152.1
 
 No scan margin is short at either corner, the least being hold of
-scan_in[6] at FF with 12.7 ps. The slews and loads of the scan pins are in
+scan_in[2] at FF with 12.6 ps. The slews and loads of the scan pins are in
 the shift reports.
 
 
@@ -693,30 +693,30 @@ the group.
      - SS load (fF)
      - FF load (fF)
    * - rx0
-     - 16.7
-     - 7.5
-     - 1.4
-     - 1.5
-   * - rx1
-     - 16.0
-     - 7.2
+     - 15.9
+     - 7.1
+     - 1.0
      - 1.1
-     - 1.2
+   * - rx1
+     - 15.9
+     - 7.1
+     - 1.1
+     - 1.1
    * - req0
-     - 16.5
-     - 7.4
-     - 1.3
-     - 1.4
-   * - req1
-     - 17.7
-     - 8.1
-     - 1.9
-     - 1.9
-   * - ring_in
-     - 68.8
-     - 33.9
-     - 18.2
      - 18.3
+     - 8.5
+     - 2.1
+     - 2.2
+   * - req1
+     - 24.1
+     - 11.6
+     - 4.0
+     - 4.2
+   * - ring_in
+     - 73.5
+     - 35.7
+     - 19.6
+     - 19.7
 
 .. list-table::
    :header-rows: 1
@@ -726,24 +726,24 @@ the group.
      - FF slew (ps)
      - Drivers at the pins
    * - tx0
-     - 26.3
+     - 25.9
      - 14.3
      - BUFx2_ASAP7_75t_L, BUFx2_ASAP7_75t_SL
    * - tx1
-     - 26.2
-     - 14.4
+     - 25.6
+     - 14.0
      - BUFx2_ASAP7_75t_L, BUFx2_ASAP7_75t_SL
    * - lop0
-     - 91.2
-     - 60.4
+     - 102.7
+     - 70.8
      - BUFx2_ASAP7_75t_L, BUFx4_ASAP7_75t_L
    * - lop1
-     - 54.0
-     - 32.5
+     - 140.0
+     - 108.2
      - BUFx2_ASAP7_75t_L, BUFx4_ASAP7_75t_L
    * - ring_out
-     - 79.2
-     - 61.8
+     - 100.5
+     - 83.9
      - BUFx4_ASAP7_75t_L
 
 A 1 mm route is far heavier than the 4 fF load and far slower than a
@@ -770,7 +770,7 @@ as *Hatchettite-BERT chip integration* describes for the ring chain.
 What was run
 ============
 
-``make interface-report`` was run on release-7's final database with its
+``make interface-report`` was run on release-12's final database with its
 extracted SPEF, at SS and FF, in modes func and shift, four sessions in all.
 Both modes passed with no margin short and no figure marked ``estimate``. The
 report's failure on a port without a path was not exercised again on this
