@@ -241,6 +241,33 @@ one corner a session. Area is the core.
      -
      -
      - 136.836 x 205.200 (frozen)
+   * - r12-e, from a copy of r12-c's build folder
+     - 4f3bdb3's flow before its planner procedures moved into eco_procs.tcl (the inner ECO)
+     - final stage again, views, own checks (all twelve pass), ``signoff run`` SIGNOFF PASS; views byte for byte r12-c's
+     - +3.2 (signoff, TX at SS); +69.0 inside the block at SS after 5 swaps to LVT (r12-c +42.8)
+     -
+     - +7.5 at FF (signoff); 1,390 hold buffers
+     - 0
+     - 0 after iteration 6
+     - 136.836 x 205.200 (frozen)
+   * - release-11, clean clone beside the lock
+     - 4f3bdb3 (the inner ECO; r12-c's views in handoff/)
+     - final database, GDS, views, own checks (all twelve pass), make's sign-off SIGNOFF PASS, no restart; r12-e's final DEF and views byte for byte
+     - +3.2 (signoff, TX at SS); +69.0 inside the block at SS
+     -
+     - +7.5 at FF (signoff); 1,390 hold buffers
+     - 0
+     - 0 after iteration 6
+     - 136.836 x 205.200 (frozen)
+   * - release-12 (release 1.2), clean clone beside the lock
+     - f52d9e4 (release-11's layout, lane reports named by their path in the checkout)
+     - final database, GDS, views, own checks (all twelve pass), make's sign-off and --release both SIGNOFF PASS, no restart; release-11's databases and views byte for byte
+     - +3.2 (signoff, TX at SS); +69.0 inside the block at SS
+     -
+     - +7.5 at FF (signoff); 1,390 hold buffers
+     - 0
+     - 0 after iteration 6
+     - 136.836 x 205.200 (frozen)
 
 Records:
 
@@ -263,18 +290,21 @@ Records:
 * `Release-9, scan inputs buffered at their pins <2026-12-22-release-9.rst>`_
 * `Release-10, the clean run of release 1.1 <2026-12-22-release-10.rst>`_
 * `Release 1.2 at global route: the hold buffers' cause and the SRAM clocks (census-1.1, r12-a, r12-b, r12-c) <2026-12-22-release-12-global-route.rst>`_
+* `Release 1.2, the inner ECO and the release runs (r12-e, release-11, release-12) <2026-12-23-release-1.2.rst>`_
 
-``signoff.csv`` is written by ``signoff run --record`` (release-9's run on its
-final database; release-7's and release-8's runs had written the file before
-it); the sign-off's record check compares later runs with it.
+``signoff.csv`` is written by ``signoff run --record`` (run r12-c's, on its
+final database with its views in handoff/; release-7's, release-8's and
+release-9's runs had written the file before it); the sign-off's record check
+compares later runs with it, and release-11 and release-12 matched it.
 
 ``layout_place_row12.png`` is the placement density of run place-2 with the
 macros of both engines, ``layout_grt_row12.png`` the global-routed block of run
 release-1, ``layout_grt_release3.png`` and ``layout_grt_release6.png`` those of
 runs release-3 and release-6. Each was drawn by ``flow/scripts/layout_png.tcl``
 (``HB_PNG_DB``, ``HB_PNG_FILE``, ``openroad -gui`` with ``QT_QPA_PLATFORM=offscreen``).
-``layout_final_release7.png`` and ``layout_final_release9.png``, the final
-routed databases of release-7 and release-9, were drawn by ``make
+``layout_final_release7.png``, ``layout_final_release9.png`` and
+``layout_final_r12c.png``, the final routed databases of release-7, release-9
+and r12-c (whose routes release-12 has), were drawn by ``make
 layout-picture`` (flow/scripts/layout_final.tcl).
 
 Since release-1 the RTL is frozen: it is the RTL of commit c49f286, which no
