@@ -993,3 +993,94 @@ delay of 1.0 ns that ignores clock latency, with its hold check removed.
   request or acknowledge rises, and the receiving side uses them no earlier
   than two of its own edges after it first samples that signal. This leaves
   the same margin at clk_core and far more at ring_clk.
+
+ECO 1: loss summary (release 1.3)
+=================================
+
+Release 1.3 adds loss_seen and loss_channel to each engine's status word (see
+the status table in *Hatchettite-BERT interface*). It is made as a functional
+ECO on release 1.2's routed database, so release 1.2 stays buildable as it
+was. Its RTL and bench are not edited. The change is kept in ``eco/`` as
+patches, which make applies to a copy under ``build/eco1/``.
+
+RTL change
+----------
+
+Each analyzer pipeline gives its Y stage's loss (``y_valid && y_loss``) and,
+gated by it, ``y_channel`` to ``hb_ring_access``. The tap is taken one stage
+ahead of the alarm output register, so the lop pin nets carry no new load,
+and the summary register is loaded at the same edge as that register.
+``hb_ring_access`` holds the summary of each engine in ``loss_seen`` (one
+flop) and ``loss_channel`` (nine flops), next to ``overflow_sticky``, and the
+read-and-clear that clears the overflow bit clears them. The gating keeps the
+Y registers' names in the synthesized netlist, because a plain alias of
+``y_channel`` renames them after the new port.
+
+Database change
+---------------
+
+Synthesis of the patched RTL with the project's script gives the ECO's
+netlist. Against release 1.2's netlist it has 20 new registers (the two
+summaries) and 10 changed ones, the response register bits
+``u_ring_access.rsp_rdata`` 1 and 16 to 24, which are the registers whose
+next state now reads a new register. Their names differ only in the
+synthesis suffix (``$_DFFE_PP_`` for ``$_SDFFCE_PP0P_``), and the database keeps the
+old names. Every other register of the netlist has the same function as in
+release 1.2, which the equivalence check of the ECO configuration proves.
+The rest of the netlist was restructured by ABC and is not used.
+
+The ECO runs on release 1.2's final database as make rebuilds it, in these
+steps:
+
+#. The plan walks the ECO netlist back from the D pin of each new and changed
+   register to register outputs, and takes the gates that it meets, without
+   synthesis buffers. It maps each register output to the database's register
+   of the same name.
+#. The fillers are removed. The plan's gates and 20 scan flops (SDFHx1, LVT,
+   like every other flop) are created and connected, and the changed
+   registers' D pins move to their new cones. Gates and hold buffers of the
+   old cones that then drive nothing are removed.
+#. New cells are placed at the mean of their connected pins and legalized
+   with every start cell locked, so no start cell moves.
+#. Each new flop joins the nearest clk_core leaf net that keeps its clock pin
+   slew at TT below 57 ps with the added load. The leaf of
+   ``u_engine0.u_gen_pipe.slot_state[0]`` is at 59.98 ps and is never used.
+#. Each new flop is stitched into the clk_core chain of the nearest scan flop,
+   right after it, and the chain order view is written again.
+#. Slew, capacitance and setup are repaired on the new nets at SS, and hold
+   on the new and touched endpoints at FF, each in a session of one corner.
+   Paths that the ECO does not touch are not repaired.
+#. The new and changed nets are routed by incremental global and detailed
+   routing, the rows are filled, and the final stage of the flow (with its
+   inner and hold ECOs) writes release 1.3's final database and GDS beside
+   release 1.2's.
+
+Plan estimates
+--------------
+
+These estimates were made from the ECO netlist before the first ECO run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Basis
+   * - cells added
+     - 380
+     - 289 gates of the new and changed cones (371 less 82 synthesis
+       buffers), 20 flops, and about 70 repair and hold buffers
+   * - cells removed
+     - 150
+     - the per-bit response multiplexers of the 10 changed bits and their hold
+       buffers
+   * - nets rerouted
+     - 560
+     - the new cells' nets (about 310), the 164 register outputs that the
+       cones read, the 10 D nets, about 40 scan nets and the clock leaves
+   * - cells moved
+     - 0
+     - every start cell is locked during legalization
+
+The ECO configuration bounds cells_added and nets_rerouted at twice these
+estimates, and allows the cell area to grow by the area that the ECO adds.

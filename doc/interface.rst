@@ -534,7 +534,12 @@ The channel is ignored, and each engine has its own word.
      - overflow
      - 0
      - the engine's RX FIFO dropped a segment (sticky)
-   * - 7:1
+   * - 1
+     - loss_seen
+     - 0
+     - a loss event of this engine has occurred since the last read-and-clear
+       of its status word (sticky)
+   * - 7:2
      -
      - 0
      - zero
@@ -542,14 +547,82 @@ The channel is ignored, and each engine has its own word.
      - poly_count
      - POLY_COUNT
      - number of built polynomials
-   * - 63:12
+   * - 15:12
+     -
+     - 0
+     - zero
+   * - 24:16
+     - loss_channel
+     - 0
+     - the channel of the first loss event since that read-and-clear, zero
+       while loss_seen is 0
+   * - 63:25
      -
      - 0
      - zero
 
-Read-and-clear of the status word returns it and clears the overflow bit. An
-overflow in the same cycle as the clear sets the bit again. A write to the
-status table changes nothing and is answered done with zero data.
+loss_seen and loss_channel exist from release 1.3 on. In releases 1.0 to 1.2
+bits 1 and 24:16 read as zero. They let software find out with one read
+whether any channel of an engine has lost pattern, instead of reading the
+counters of all 512 channels.
+
+A loss event is an alarm with lopN_lost 1 (see `Alarms`_). Reacquire events
+change neither field. A read or a write of the status table leaves both
+fields, and a write is answered done with zero data. Read-and-clear of the
+status word returns it and clears overflow, loss_seen and loss_channel.
+
+Loss summary and read-and-clear
+-------------------------------
+
+The summary of engine N is loaded at the same clk_core edge as its alarm
+output register, so a loss event belongs to the edge at which lopN_valid and
+lopN_lost rise. The first loss event after a clear sets loss_seen and stores
+its channel. Later loss events leave both fields until the next clear.
+
+A read-and-clear of the status word takes effect at one clk_core edge c. The
+word that it returns is the status word as it stood just before edge c, and
+edge c clears the fields. An overflow or a loss event at edge c itself is kept,
+so it is seen by the next read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loss event on lopN pins from edge
+     - Word returned by the read-and-clear at edge c
+     - loss_seen and loss_channel after edge c
+   * - c - 1 or earlier
+     - loss_seen 1, loss_channel the first loss since the previous clear
+     - 0 and 0, until the next loss event
+   * - c
+     - as before edge c, without this event
+     - 1 and the channel of this event, even where loss_seen was already 1
+   * - c + 1 or later
+     - as before edge c, without this event
+     - 1 and the channel of the first loss after edge c
+
+Edge c is not visible at the ports. It lies a few clk_core cycles after the
+request has crossed from ring_clk, and the response leaves on the ring some
+ring_clk cycles later. A loss event can therefore fall on either side of a
+clear, and software that must see every channel reads the counters of the
+channels that it finds.
+
+Each reset acts on the fields as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - overflow, loss_seen and loss_channel
+   * - rst_core_n
+     - zero for both engines within two clk_core edges after the pin falls.
+       A status read after the table initialization returns them zero.
+   * - rst_rxN_n
+     - unchanged. Segments that the core side has already read are analyzed
+       normally, and their loss events set the fields.
+   * - rst_ring_n
+     - unchanged by the reset. A read-and-clear that the core has already
+       taken still completes, so it can clear the fields while its response
+       is lost with the frames in flight.
 
 
 Ring accesses

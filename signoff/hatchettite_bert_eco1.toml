@@ -1,0 +1,39 @@
+include = ["signoff/hatchettite_bert_eco1.limits.toml", "signoff/hatchettite_bert_common.toml"]
+design = "build/eco1/design.json"
+patience = 2
+
+[files]
+synth = "build/eco1/flow/results/asap7/hatchettite_bert/synth/1_2_yosys.v"
+odb = "build/flow/results/asap7/hatchettite_bert/eco1/6_final.odb"
+gds = "build/flow/results/asap7/hatchettite_bert/eco1/6_final.gds"
+
+[frozen]
+start = "build/flow/results/asap7/hatchettite_bert/row12/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "ECO 1 adds the loss summary to release 1.2's routed layout, and every start cell, pin and clock buffer stays where it was"
+
+# the ECO moves no start cell
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# twice the plan's estimates of 380 cells and 560 nets
+[[goal]]
+figure = "cells_added"
+max = 760
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1120
+
+# release 1.2's bound of 7,243.8 um2 and the area that the ECO adds
+[[goal]]
+figure = "cell_area_um2"
+max = 7243.8
+
+# probes of bank reads and of the held ring access
+[[extra_bench]]
+top = "hb_mutant_tb"
+files = ["build/eco1/src/tb/hatchettite_bert_tb.sv", "build/eco1/src/tests/mutants/hb_mutant_tb.sv", "build/eco1/src/tests/mutants/hb_bank_read_check.sv", "build/eco1/src/tests/mutants/hb_held_access_check.sv"]
+inc = ["build/eco1/src/tb"]
+plusargs = ["+test=ring", "+test=resets"]
