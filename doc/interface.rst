@@ -562,49 +562,63 @@ The channel is ignored, and each engine has its own word.
      - zero
 
 loss_seen and loss_channel exist from release 1.3 on. In releases 1.0 to 1.2
-bits 1 and 24:16 read as zero. They let software find out with one read
-whether any channel of an engine has lost pattern, instead of reading the
-counters of all 512 channels.
+bits 1 and 24:16 read as zero.
 
 A loss event is an alarm with lopN_lost 1 (see `Alarms`_). Reacquire events
-change neither field. A read or a write of the status table leaves both
-fields, and a write is answered done with zero data. Read-and-clear of the
-status word returns it and clears overflow, loss_seen and loss_channel.
+change neither field. A plain read (operation 0 or 3) changes no field of the
+status word, and a write changes no field and is answered done with zero data.
+Read-and-clear of the status word returns it and clears overflow, loss_seen
+and loss_channel.
 
 Loss summary and read-and-clear
 -------------------------------
 
 The summary of engine N is loaded at the same clk_core edge as its alarm
-output register, so a loss event belongs to the edge at which lopN_valid and
-lopN_lost rise. The first loss event after a clear sets loss_seen and stores
-its channel. Later loss events leave both fields until the next clear.
+output register. A loss event therefore belongs to the edge that loads it into
+that register, after which it is on the lopN pins, even where lopN_valid and
+lopN_lost were already high for the event before. The first loss event after
+a clear sets loss_seen and stores its channel. Later loss events leave both
+fields until the next clear.
 
 A read-and-clear of the status word takes effect at one clk_core edge c. The
-word that it returns is the status word as it stood just before edge c, and
-edge c clears the fields. An overflow or a loss event at edge c itself is kept,
-so it is seen by the next read.
+word that it returns is the status word as it stood just before edge c. After
+edge c, loss_seen is 1 and loss_channel is the channel of the first loss event
+at edge c or later, and both are zero until such an event. An overflow at edge
+c likewise sets the overflow bit again. A loss event at edge c is therefore
+kept, and one at edge c - 1 or earlier is returned and cleared.
 
 .. list-table::
    :header-rows: 1
 
-   * - Loss event on lopN pins from edge
-     - Word returned by the read-and-clear at edge c
+   * - Loss events of engine N
+     - Word returned at edge c
      - loss_seen and loss_channel after edge c
-   * - c - 1 or earlier
+   * - one at c - 1 or earlier, none from c on
      - loss_seen 1, loss_channel the first loss since the previous clear
-     - 0 and 0, until the next loss event
-   * - c
+     - 0 and 0
+   * - one at c
      - as before edge c, without this event
-     - 1 and the channel of this event, even where loss_seen was already 1
-   * - c + 1 or later
+     - 1 and the channel of the event at c, even where loss_seen was 1
+   * - one at c + 1 or later
      - as before edge c, without this event
-     - 1 and the channel of the first loss after edge c
+     - 1 and the channel of that event
+   * - one at c - 1 and one at c
+     - includes the event at c - 1 if it was the first since the previous
+       clear
+     - 1 and the channel of the event at c
+   * - one at c and one at c + 1
+     - as before edge c, without either event
+     - 1 and the channel of the event at c
 
-Edge c is not visible at the ports. It lies a few clk_core cycles after the
-request has crossed from ring_clk, and the response leaves on the ring some
-ring_clk cycles later. A loss event can therefore fall on either side of a
-clear, and software that must see every channel reads the counters of the
-channels that it finds.
+Edge c is not visible at the ports. Let L be the ring_clk edge that samples
+the last byte of the request. The node raises its request at ring_clk edge
+L + 2. Edge c is the fourth clk_core edge after the first clk_core edge that
+follows that ring_clk edge, or the fifth when the request synchronizer
+resolves one edge late. This holds when the core side is idle and the engine
+is ready. An access that arrives during the table initialization waits, and
+its edge c is then edge 131 after the core reset, the first edge at which a
+request is accepted (see `Resets`_). A clear of one engine leaves the other
+engine's fields.
 
 Each reset acts on the fields as follows.
 
@@ -614,15 +628,22 @@ Each reset acts on the fields as follows.
    * - Reset alone
      - overflow, loss_seen and loss_channel
    * - rst_core_n
-     - zero for both engines within two clk_core edges after the pin falls.
-       A status read after the table initialization returns them zero.
+     - zero for both engines within two clk_core edges after the pin falls,
+       and zero until the first overflow or loss event after the reset. A
+       status read whose edge c comes before those returns them zero.
    * - rst_rxN_n
      - unchanged. Segments that the core side has already read are analyzed
        normally, and their loss events set the fields.
    * - rst_ring_n
      - unchanged by the reset. A read-and-clear that the core has already
        taken still completes, so it can clear the fields while its response
-       is lost with the frames in flight.
+       is lost with the frames in flight. Software then reads the counters of
+       every channel of that engine to find the losses.
+
+The fields let software find out with one read whether any channel of an
+engine has lost pattern, instead of reading the counters of all 512 channels.
+A loss event can fall on either side of a clear, so software that must see
+every lost channel reads the counters of the channels that it finds.
 
 
 Ring accesses
