@@ -1033,32 +1033,44 @@ The ECO runs on release 1.2's final database as make rebuilds it, in these
 steps:
 
 #. The plan walks the ECO netlist back from the D pin of each new and changed
-   register to register outputs, and takes the gates that it meets, without
-   synthesis buffers. It maps each register output to the database's register
-   of the same name.
-#. The fillers are removed. The plan's gates and 20 scan flops (SDFHx1, LVT,
-   like every other flop) are created and connected, and the changed
-   registers' D pins move to their new cones. Gates and hold buffers of the
-   old cones that then drive nothing are removed.
-#. New cells are placed at the mean of their connected pins and legalized
-   with every start cell locked, so no start cell moves.
-#. Each new flop joins the nearest clk_core leaf net that keeps its clock pin
-   slew at TT below 57 ps with the added load. The leaf of
-   ``u_engine0.u_gen_pipe.slot_state[0]`` is at 59.98 ps and is never used.
-#. Each new flop is stitched into the clk_core chain of the nearest scan flop,
-   right after it, and the chain order view is written again.
-#. Slew, capacitance and setup are repaired on the new nets at SS, and hold
-   on the new and touched endpoints at FF, each in a session of one corner.
-   Paths that the ECO does not touch are not repaired.
-#. The new and changed nets are routed by incremental global and detailed
-   routing, the rows are filled, and the final stage of the flow (with its
-   inner and hold ECOs) writes release 1.3's final database and GDS beside
-   release 1.2's.
+   register to register outputs, and takes the gates that it meets, seeing
+   through synthesis buffers. A register is changed when its cone reads a new
+   register. Each start register is matched to the database's register of
+   the same name without the synthesis suffix, and the plan stops on any
+   start point that it cannot match.
+#. The plan's gates and 20 scan flops (SDFHx1, LVT, like every other flop)
+   are created and connected, and the changed registers' D pins move to
+   their new cones. Gates and hold buffers of the old cones that then drive
+   nothing are removed.
+#. New cells are placed in rounds at the mean of their placed neighbours.
+   A new load on a start net that drives a buffer tree joins the branch whose
+   buffer is nearest. The fillers are lifted, the new cells are legalized
+   with every start cell locked, and every filler that no new cell overlaps
+   is put back under its own name.
+#. Each new flop goes into a clk_core chain just ahead of the nearest scan
+   flop B whose leaf qualifies, and takes B's leaf and scan enable. A leaf
+   qualifies when only buffers and inverters lie between it and clk_core, its
+   worst clock pin is at or below 55 ps at TT on release 1.2's extracted
+   wires, and it has taken fewer than two new flops. The shift path into the
+   new flop is the one that went into B, and the new flop drives B on the
+   same leaf. The leaf of ``u_engine0.u_gen_pipe.slot_state[0]`` (59.98 ps)
+   does not qualify. The chain order view is written again.
+#. Every net whose pins changed is touched. Its wires are removed and it is
+   routed again globally. For the repair every other net and every start
+   cell is set dont_touch, so slew, capacitance, setup and hold (13 ps at FF
+   on the global routes, as in the flow) are repaired on the touched nets
+   and the new cells alone, with the flow's hold cells.
+#. Detailed routing routes the touched and new nets, antennas are repaired,
+   and the gaps are filled. The final stage of the flow writes release 1.3's
+   final database and GDS beside release 1.2's without its inner and hold
+   ECOs, which would act on paths that the ECO did not touch.
 
 Plan estimates
 --------------
 
-These estimates were made from the ECO netlist before the first ECO run.
+These estimates were made from the ECO netlist before the first ECO run. The
+netlist gives 285 cone gates (371 less 86 synthesis buffers, 27.8 um2) and 20
+flops (7.3 um2) from 144 start registers.
 
 .. list-table::
    :header-rows: 1
@@ -1068,19 +1080,23 @@ These estimates were made from the ECO netlist before the first ECO run.
      - Basis
    * - cells added
      - 380
-     - 289 gates of the new and changed cones (371 less 82 synthesis
-       buffers), 20 flops, and about 70 repair and hold buffers
+     - 285 gates, 20 flops and about 75 repair and hold buffers
    * - cells removed
      - 150
      - the per-bit response multiplexers of the 10 changed bits and their hold
        buffers
    * - nets rerouted
-     - 560
-     - the new cells' nets (about 310), the 164 register outputs that the
-       cones read, the 10 D nets, about 40 scan nets and the clock leaves
+     - 650
+     - the new cells' nets (about 380), the 144 start nets, the 10 old D nets,
+       about 45 scan, scan-enable and clock nets, and about 70 input nets of
+       removed cells
    * - cells moved
      - 0
      - every start cell is locked during legalization
+   * - cell area added
+     - 40.6 um2
+     - 27.8 um2 of gates, 7.3 um2 of flops and 75 buffers of 0.073 um2
 
 The ECO configuration bounds cells_added and nets_rerouted at twice these
-estimates, and allows the cell area to grow by the area that the ECO adds.
+estimates, and raises release 1.2's cell-area bound of 7,243.8 um2 by the
+estimated 40.6 um2 to 7,284.4 um2.

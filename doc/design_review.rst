@@ -166,3 +166,154 @@ runs are named by their plusargs, and unit tests by the script that runs them.
      - ``make views-lef-check``: passes on a floorplan with the M7 straps
        centred on their tracks; the first full pass, with the straps 16 nm off,
        fails it on 60 of 724 reserved tracks
+
+ECO 1: loss summary
+===================
+
+The specification change and the ECO plan of release 1.3 (see *ECO 1: loss
+summary* in *Hatchettite-BERT architecture*) were checked the same way before
+the RTL patch was written, by working concrete cases through them. E1 to E7
+are serious and E8 to E18 minor. The bench's named tests are sections of
+``+test=status``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - The changed response bits hold their value through a feedback
+       multiplexer, so their cones in the ECO netlist start at
+       ``rsp_rdata[16]$_DFFE_PP_`` itself, a name that the database has as
+       ``rsp_rdata[16]$_SDFFCE_PP0P_``. The cones of the new flops start at
+       flops that the database does not have yet.
+     - Start registers are matched by name without the synthesis suffix, the
+       new flops are created before any connection, and the plan stops on a
+       start point that it cannot match.
+     - ECO run (plan and apply logs), sign-off ``equiv`` of the ECO
+       configuration
+   * - E2
+     - high
+     - The nearest leaf with room can sit behind a clock gate of a pipeline.
+       With its enable low at the edge of a loss, loss_seen stays 0.
+     - Only clk_core leaves with nothing but buffers and inverters between
+       them and the clock pin are taken.
+     - ECO run (leaf table), ``+test=status``, sign-off ``equiv``
+   * - E3
+     - high
+     - A leaf was to be judged by the new flop's own pin. A far sink of the
+       same leaf can pass 60 ps at TT while the new pin reads less.
+     - A leaf is taken only when its worst sink is at or below 55 ps at TT on
+       release 1.2's extracted wires, with at most two new sinks a leaf, and
+       every clock pin is judged again at TT by sign-off on the ECO database.
+     - ECO run (leaf table), sign-off ``clocks`` and ``electrical``
+   * - E4
+     - high
+     - A new flop F stitched after flop A but clocked by a later leaf fails
+       hold on the shift path from A at FF, and shift paths are not timed
+       with scan_en at 0.
+     - F goes ahead of its chain neighbour B and takes B's leaf, so the path
+       from A keeps the timing it had into B and the path from F into B has
+       no skew. The flow's constraints leave scan_en free, so shift paths are
+       timed in the ECO's sessions, and sign-off times mode shift.
+     - ``make scan-sim`` on the ECO database, sign-off ``slack`` (mode shift)
+   * - E5
+     - high
+     - Repair of new nets alone misses existing paths that the ECO loads or
+       reroutes (the Y stage registers drive 40 to 60 um more wire), and
+       sinks that share a leaf with a new flop.
+     - Every net whose pins change is rerouted and counted as touched, and
+       every endpoint on a touched net is reported and repaired at SS and FF.
+     - ECO run, sign-off ``slack`` at SS and FF in both modes
+   * - E6
+     - high
+     - The final stage's inner and hold ECOs act on the whole design after
+       the rows are filled, so they could change untouched paths.
+     - The ECO's final stage writes the database and GDS without those ECOs.
+       They are threshold swaps only and would move no cell.
+     - Sign-off ``frozen`` (placement), ECO run record
+   * - E7
+     - high
+     - Choosing changed registers by a changed suffix can miss a register
+       whose next state changed while its suffix did not.
+     - A register is changed when its cone in the ECO netlist reads a new
+       register. Only the new registers' inputs and the status word change in
+       the RTL, so no other register can change. Sign-off ``equiv`` of the
+       ECO configuration proves the whole database against the ECO netlist.
+     - Sign-off ``equiv`` and ``rtl`` of the ECO configuration
+   * - E8
+     - medium
+     - The new flops' scan-enable pins were not connected.
+     - Each new flop takes the scan-enable net of its chain neighbour.
+     - ``make scan-sim``, sign-off ``gatesim``
+   * - E9
+     - medium
+     - The nearest scan flop can be a ring_clk flop of ``hb_ring_access``'s
+       neighbourhood, which would join a clk_core flop to chain 7.
+     - Only flops on clk_core leaves are candidates.
+     - ``make scan-sim``, sign-off ``crossings``
+   * - E10
+     - medium
+     - The leaf of ``u_engine0.u_gen_pipe.slot_state[0]`` (59.98 ps at TT) can
+       still rise by coupling to a new route beside it.
+     - Its slew is judged at TT on the ECO database by sign-off.
+     - Sign-off ``clocks`` and ``electrical``
+   * - E11
+     - medium
+     - Placing a cell at the mean of its connected pins is undefined while
+       those pins are on other new cells.
+     - Cells are placed in rounds from the placed start points inwards.
+     - ECO run
+   * - E12
+     - medium
+     - The estimate of nets rerouted left out repair buffers' nets and the
+       input nets of removed cells.
+     - The estimate was recounted to 650 before the first ECO run.
+     - Sign-off ``goals`` of the ECO configuration
+   * - E13
+     - medium
+     - An area bound equal to the area that the ECO adds can never fail.
+     - The bound is release 1.2's plus the plan's estimate of the added area,
+       fixed before the first ECO run.
+     - Sign-off ``goals`` of the ECO configuration
+   * - E14
+     - medium
+     - A loss was tied to the edge at which the lop pins rise, but back to
+       back losses do not rise again, and the clear table read differently
+       for pairs of losses.
+     - A loss belongs to the edge that loads the alarm register, and the
+       fields after edge c are given by one rule, with the paired cases in
+       the table.
+     - ``+test=status``
+   * - E15
+     - medium
+     - Edge c had no bound, so a clear 40 cycles late would have passed.
+     - Edge c is placed in clk_core edges after the ring request, and during
+       the table initialization.
+     - ``+test=status``
+   * - E16
+     - medium
+     - "Zero after a core reset" ignored losses and overflows after traffic
+       resumes.
+     - The row is limited to reads before the first such event.
+     - ``+test=status``
+   * - E17
+     - medium
+     - A ring reset can lose a cleared summary with its response.
+     - No design fix, since holding the clear would need an acknowledgement
+       from the master. Software reads the counters after such a reset.
+     - ``+test=status``
+   * - E18
+     - medium
+     - A write or plain read did not say what it does to the overflow bit.
+     - A write and a plain read change no field of the status word.
+     - ``+test=status``
+
+One further point was noted and left: the specification gives no bound on how
+long the core side still reads segments after rst_rxN_n falls. That text is
+release 1.2's and the loss summary follows the lop pins whatever the bound.

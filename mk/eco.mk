@@ -28,3 +28,81 @@ eco1-src:
 	  json.dump(design, open("$(ECO1_DIR)/design.json.new", "w"), indent=2)'
 	@cmp -s $(ECO1_DIR)/design.json.new $(ECO1_DIR)/design.json || mv $(ECO1_DIR)/design.json.new $(ECO1_DIR)/design.json
 	@rm -f $(ECO1_DIR)/design.json.new
+
+# the ECO's netlist, from the patched RTL by the project's synthesis
+ECO1_FLOW = $(abspath $(ECO1_DIR)/flow)
+ECO1_NETLIST = $(ECO1_FLOW)/results/asap7/hatchettite_bert/synth/1_2_yosys.v
+
+.PHONY: eco1-synth
+
+eco1-synth: eco1-src
+	$(MAKE) --no-print-directory synth HB_RTL_DIR=$(abspath $(ECO1_SRC)/rtl) HB_BUILD=$(ECO1_FLOW)
+
+# the ECO on release 1.2's final database, in a flow variant of its own
+ECO1_RESULTS = $(HB_RESULTS)/eco1
+ECO1_START = $(HB_RESULTS)/$(HB_VARIANT)
+ECO1_STOP ?= final
+
+.PHONY: eco1-plan eco1
+
+eco1-plan: eco1-synth
+	python3 eco/scripts/eco1_plan.py --old $(ECO1_START)/1_2_yosys.v --new $(ECO1_NETLIST) \
+	  --plan $(ECO1_DIR)/plan.tcl --report $(ECO1_DIR)/plan.txt
+
+eco1: eco1-plan
+	@test -r $(ECO1_START)/6_final.odb || { echo "eco1: release 1.2's final database is not built"; exit 1; }
+	mkdir -p $(ECO1_RESULTS)
+	cp $(ECO1_START)/6_final.odb $(ECO1_RESULTS)/6_eco1_start.odb
+	cp $(ECO1_START)/6_final.sdc $(ECO1_RESULTS)/6_eco1_start.sdc
+	ECO1_START_ODB=$(ECO1_START)/6_final.odb ECO1_START_SDC=$(ECO1_START)/6_final.sdc \
+	  ECO1_START_SPEF=$(ECO1_START)/6_final.spef ECO1_LEAVES=$(abspath $(ECO1_DIR))/leaves.txt \
+	  openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS) eco/scripts/eco1_leaves.tcl > $(ECO1_DIR)/leaves.log 2>&1
+	$(call hb_orfs,eco1) run RUN_SCRIPT=$(abspath eco/scripts/eco1_apply.tcl) RUN_LOG_NAME_STEM=6_eco1 \
+	  ECO1_PLAN=$(abspath $(ECO1_DIR))/plan.tcl ECO1_LEAVES=$(abspath $(ECO1_DIR))/leaves.txt \
+	  ECO1_LEAF_SLEW_PS=55 ECO1_LEAF_SINKS=2 ECO1_HOLD_MARGIN_PS=13 ECO1_STOP=$(ECO1_STOP)
+	$(call hb_orfs,eco1) do-6_report do-gds PRE_FINAL_REPORT_TCL=$(abspath eco/scripts/eco1_final.tcl)
+
+# release 1.3's views and own checks, beside release 1.2's
+ECO1_FINAL = $(ECO1_RESULTS)/6_final.odb
+ECO1_VIEWS = $(ECO1_DIR)/views
+ECO1_FILES = $(shell python3 -c 'import json; print(*json.load(open("$(ECO1_DIR)/design.json"))["files"])' 2> /dev/null)
+ECO1_CHECK_SETTINGS = ODB=$(ECO1_FINAL) REPORT_ODB=$(ECO1_FINAL) NETLIST=$(ECO1_RESULTS)/6_final.v \
+  VIEWS_BUILD=$(ECO1_VIEWS) VIEWS_ODB=$(ECO1_FINAL) LANE_REPORT_DIR=$(ECO1_VIEWS) \
+  CHECKS_BUILD=$(ECO1_DIR)/checks REPORTS_BUILD=$(ECO1_DIR)/reports SCAN_BUILD=$(ECO1_DIR)/scan \
+  XCHECK_BUILD=$(ECO1_DIR)/xcheck XCHECK_DESIGN='$(ECO1_FILES)'
+ECO1_SIGNOFF_CONFIG = signoff/hatchettite_bert_eco1.toml
+ECO1_SIGNOFF_OUT ?= build/signoff/eco1
+
+.PHONY: eco1-views eco1-own-checks eco1-signoff-run eco1-signoff eco1-handoff
+
+eco1-views: eco1
+	$(MAKE) --no-print-directory views VIEWS_BUILD=$(ECO1_VIEWS) VIEWS_ODB=$(ECO1_FINAL)
+
+# An own check that fails must stand in signoff/pending as eco1-NAME.
+eco1-own-checks: eco1-views
+	@mkdir -p $(ECO1_DIR)/signoff
+	@: > $(ECO1_DIR)/signoff/own-checks.txt; status=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory -k $$check $(ECO1_CHECK_SETTINGS) > $(ECO1_DIR)/signoff/$$check.log 2>&1; then \
+	    result="passed"; \
+	  elif grep -q "^eco1-$$check " signoff/pending; then \
+	    result="failed, listed in signoff/pending"; \
+	  else \
+	    result="failed, not listed"; status=1; \
+	  fi; \
+	  echo "eco1-$$check $$result" | tee -a $(ECO1_DIR)/signoff/own-checks.txt; \
+	done; \
+	exit $$status
+
+eco1-signoff-run: eco1
+	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_OUT)
+
+eco1-signoff: eco1
+	@status=0; \
+	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff-run || status=1; \
+	exit $$status
+
+# release 1.3's views go to a folder of their own, release 1.2's stay
+eco1-handoff: eco1-views
+	$(MAKE) --no-print-directory handoff VIEWS_BUILD=$(ECO1_VIEWS) VIEWS_ODB=$(ECO1_FINAL) HANDOFF_DIR=$(HB_ROOT)/handoff/release-1.3

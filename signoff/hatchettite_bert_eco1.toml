@@ -17,19 +17,19 @@ reason = "ECO 1 adds the loss summary to release 1.2's routed layout, and every 
 figure = "cells_moved"
 max = 0
 
-# twice the plan's estimates of 380 cells and 560 nets
+# twice the plan's estimates of 380 cells and 650 nets
 [[goal]]
 figure = "cells_added"
 max = 760
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1120
+max = 1300
 
-# release 1.2's bound of 7,243.8 um2 and the area that the ECO adds
+# release 1.2's bound of 7,243.8 um2 and the 40.6 um2 that the plan estimates the ECO adds
 [[goal]]
 figure = "cell_area_um2"
-max = 7243.8
+max = 7284.4
 
 # probes of bank reads and of the held ring access
 [[extra_bench]]

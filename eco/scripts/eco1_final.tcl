@@ -1,0 +1,1 @@
+source $::env(HB_SCRIPTS)/supply_rc.tcl
