@@ -1,20 +1,9 @@
-# Rows at the pin end of the SRAM channels, for the SRAM clock buffers.
-#
-# Each SRAM's pins lie on its west edge. Every macro but the westmost of a row
-# faces the 2.5 um channel to its western neighbour, which has no rows (the
-# tapcell stage cuts rows 2 um around each macro), and its clock pins lie at
-# the channel's far end, about 32 um from the logic. A clock buffer at the
-# channel's mouth then drives two 25 fF pins over 34 um of wire: in run
-# release-10 every such SRAM clock pin had 138 to 229 ps of slew at SS on the
-# extracted wires. Here each such channel gets HB_CHANNEL_ROWS rows centred on
-# the clock pins, HB_CHANNEL_ROW_MARGIN_UM clear of both macros, with an endcap
-# tap at each end and a hard placement blockage over them. Sourced by pdn.tcl
-# before the grid is built, so that the rows get their rails; post_pdn.tcl
-# takes rows, taps and blockages away again, and cts_finish.tcl makes them
-# once more and puts each SRAM's clock buffer there.
-#
-# Hook scripts run inside a procedure, so what the procedures share is global.
+# Rows are made at the pin end of every SRAM channel for the SRAM clock
+# buffers, because the tapcell stage leaves the 2.5 um channels without rows
+# and a buffer at a channel's mouth drove its two clock pins over 34 um of wire
+# (138 to 229 ps of slew at SS in run release-10).
 proc hb_channel_rows { } {
+  # Hook scripts run inside a procedure, so what the procedures share is global.
   set ::hb_channel_centres {}
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

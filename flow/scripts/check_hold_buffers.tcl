@@ -1,10 +1,3 @@
-# Hold buffers in a database: every instance that a hold repair inserted.
-# OpenROAD's repair_timing -hold names each buffer that it inserts hold<N>,
-# at every stage of the flow (the tree step's repair and the global-route
-# stage's), and the flow's hold ECOs swap thresholds and insert nothing, so the
-# instances so named are every buffer that a hold repair or a hold ECO
-# inserted and that is still in the database. Such an instance that is not a
-# buffer or delay cell fails the check, since the count would then be wrong.
 set limit [expr { [info exists ::env(HB_HOLD_BUFFER_LIMIT)] ? $::env(HB_HOLD_BUFFER_LIMIT) : 2270 }]
 if { ![string is integer -strict $limit] || $limit < 0 } {
   puts "hold buffer check failed: HB_HOLD_BUFFER_LIMIT '$limit' is not a count"
@@ -35,6 +28,8 @@ foreach inst [$block getInsts] {
     continue
   }
   incr cells
+  # Hold buffers are found by name, because repair_timing -hold names every
+  # buffer that it inserts hold<N> and the hold ECOs insert none.
   if { ![regexp {^hold[0-9]+$} [$inst getName]] } {
     continue
   }

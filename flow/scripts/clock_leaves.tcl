@@ -1,13 +1,10 @@
-# Sourced by cts_finish.tcl with the tree timed on placement parasitics.
-# Sign-off limits clock-pin slew to 60 ps at TT. The tree builder sizes its
-# leaves for fanout alone, and on run release-3's extracted wires the leaves
-# with the widest clusters reached 73 ps there, about what their worst sink
-# showed at SS on estimated wires. So each leaf whose worst sink exceeds the
-# target at SS is upsized, one size a round, and timed again.
-
 global hb_leaf_block hb_leaf_target
 source $::env(HB_SCRIPTS)/clock_procs.tcl
 set ::hb_leaf_block [ord::get_db_block]
+# Leaves are upsized here because the tree builder sizes them for fanout alone.
+# The target is checked at SS on placement parasitics, which in run release-3
+# came close to a leaf's slew at TT on the extracted wires (73 ps against
+# sign-off's 60 ps).
 set ::hb_leaf_target $::env(HB_CLOCK_LEAF_SLEW_PS)
 
 proc hb_worst_sink { net } {

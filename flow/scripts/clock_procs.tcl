@@ -1,5 +1,3 @@
-# Clock-net helpers shared by the tree-step scripts.
-
 proc center { object } {
   set box [$object getBBox]
   list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]

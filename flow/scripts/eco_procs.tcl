@@ -1,8 +1,3 @@
-# Threshold-swap ECOs. The planners (tx_eco.tcl, hold_eco.tcl) run in a session
-# of one corner on a copy of the database and write a plan, one swap a line
-# (instance, old master, new master), which the flow's session then applies.
-# A swap keeps the cell's outline and pins, so the routes stand.
-
 # planner session
 proc eco_plan {script corner database plan log settings} {
     if {[catch {
@@ -19,6 +14,8 @@ proc eco_plan {script corner database plan log settings} {
 }
 
 # plan into the flow's database
+# The routes are left as they are, because every twin keeps the cell's outline
+# and pins.
 proc eco_apply {plan} {
     set block [ord::get_db_block]
     set count 0

@@ -1,11 +1,3 @@
-# Hold-buffer census: every buffer that a hold repair inserted (named hold<N>,
-# see check_hold_buffers.tcl), by the class of the endpoints that it delays
-# and by the stage that inserted it, and for each class the parts of the hold
-# check at the endpoints that the buffers serve, with the buffers' delay taken
-# out. A diagnostic report for the run record, with no bound. One corner and
-# one mode a session (report_setup.tcl); HB_CENSUS_NAMES lists files of
-# "stage file" pairs, each file holding the hold-buffer names of an earlier
-# stage's database, one a line, written by this script with HB_CENSUS_DUMP set.
 set report_name hold-census
 if {[info exists ::env(HB_CENSUS_DUMP)] && $::env(HB_CENSUS_DUMP) ne ""} {
     # names only: no timer needed
@@ -32,6 +24,8 @@ suppress_message STA 1010
 set block [ord::get_db_block]
 
 # stage of each buffer: the first earlier database that holds its name
+# The names of an earlier stage come from a run of this script with
+# HB_CENSUS_DUMP set, on that stage's database.
 set stages {}
 set first_stage [dict create]
 if {[info exists ::env(HB_CENSUS_NAMES)]} {

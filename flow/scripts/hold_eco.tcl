@@ -1,11 +1,3 @@
-# Hold ECO by threshold swaps on the filled database, in two sessions of one
-# corner each. At FF, each endpoint under HB_HOLD_ECO_MARGIN_PS of hold slack
-# gets its data cell nearest the endpoint moved to the RVT twin of the same
-# footprint, one cell an endpoint a round, the launch register last. At SS the
-# plan is applied and each swap that leaves a path through the cell under
-# HB_HOLD_ECO_SETUP_MARGIN_PS of setup slack is taken back. The plan (instance, old master, new master) is
-# read and written at HB_ECO_PLAN. A swap keeps the cell's outline and pins,
-# so the routes stand.
 set report_name "hold eco"
 source [file join [file dirname [info script]] report_setup.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]

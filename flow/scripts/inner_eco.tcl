@@ -1,21 +1,3 @@
-# Threshold-swap ECO for the clk_core paths inside the block, in two sessions
-# of one corner each, on a copy of the filled database. The hold repair puts
-# delay cells (HB1-4xp67, RVT) on paths that are short at FF, and at SS those
-# cells take far more than the delay that they add at FF, so a path that had
-# little setup slack at SS to begin with loses most there.
-#
-# At SS, each register-to-register path of clk_core under
-# HB_INNER_ECO_MARGIN_PS of setup slack gets one data cell moved to its faster
-# twin of the same footprint (RVT to LVT) each round: hold buffers first, from
-# the endpoint back, then the other cells, the launch register last. A swap
-# that leaves a path through the cell under HB_INNER_ECO_HOLD_MARGIN_PS of
-# hold slack is taken back, at SS and then at FF, where the plan is applied
-# again in a session of its own. The plan (instance, old master, new master)
-# is written at HB_ECO_PLAN by the SS session and rewritten by the FF session.
-# A swap keeps the cell's outline and pins, so the routes stand.
-#
-# Environment: HB_REPORT_CORNER (SS, then FF), HB_REPORT_DB, HB_REPORT_DIR,
-# FLOW_HOME, HB_ECO_PLAN, HB_INNER_ECO_MARGIN_PS, HB_INNER_ECO_HOLD_MARGIN_PS.
 set report_name "inner eco"
 source [file join [file dirname [info script]] report_setup.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
@@ -49,6 +31,8 @@ proc worst_inner {side} {
 
 # data cells of a path: hold buffers from the endpoint back, then the other
 # cells from the endpoint back, then the launch register
+# Hold buffers come first, because the RVT delay cells that the hold repair
+# puts on paths short at FF take far more delay at SS than they add at FF.
 proc path_cells {end} {
     set holds {}
     set others {}

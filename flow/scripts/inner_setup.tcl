@@ -1,10 +1,3 @@
-# Worst setup slack of the clk_core paths inside the block (register to
-# register, SRAMs included), mode func, one corner a session. At SS it must be
-# at least HB_INNER_SETUP_LIMIT_PS, release 1.1's +46.3 ps; at FF it is given
-# for information.
-#
-# Environment: HB_REPORT_CORNER, HB_REPORT_DB, HB_REPORT_DIR, FLOW_HOME,
-# HB_INNER_SETUP_LIMIT_PS.
 set report_name inner-setup
 source [file join [file dirname [info script]] report_setup.tcl]
 if {![info exists ::env(HB_INNER_SETUP_LIMIT_PS)] || ![string is double -strict $::env(HB_INNER_SETUP_LIMIT_PS)]} {

@@ -1,13 +1,3 @@
-# Output ports whose driver stands far from the pin get a second buffer at the
-# pin. In run release-3 the port buffers of scan_out and of two lop1 bits stood
-# beside their logic, 100 to 200 um from pins across the macro rows, and their
-# pins reached 300 to 356 ps of slew on the extracted wires against the SDC's
-# 250 ps; the flow's repair does not mend a port net's slew. The new buffer is
-# placed at the pin, and the legalizer moves it to the nearest free site, so
-# the long wire becomes an inner net that the repair after global route sees.
-# The TX ports are left alone: their pins are timed against tx_fclk and their
-# drivers already stand beside their pins.
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -23,6 +13,8 @@ set added 0
 set report [open $::env(REPORTS_DIR)/port_buffers.rpt w]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
+  # TX pins are left alone, because they are timed against tx_fclk and their
+  # drivers already stand beside them.
   if { [$bterm getIoType] ne "OUTPUT" || [regexp {^tx} $name] } {
     continue
   }
@@ -46,6 +38,9 @@ foreach bterm [$block getBTerms] {
   set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
   set location [[$driver getInst] getLocation]
   set distance [expr { abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y) }]
+  # A far driver gets a second buffer at the pin, because the flow's repair
+  # does not mend a port net's slew (scan_out and two lop1 pins reached 300 to
+  # 356 ps against the SDC's 250 ps in run release-3).
   if { $distance <= $reach } {
     continue
   }
@@ -63,6 +58,8 @@ foreach bterm [$block getBTerms] {
   [$buffer findITerm Y] connect $net
   set x [expr { min(max($pin_x, [$core xMin] + $inset), [$core xMax] - $inset) }]
   set y [expr { min(max($pin_y, [$core yMin] + $inset), [$core yMax] - $inset) }]
+  # The legalizer moves the buffer to the nearest free site, and the long wire
+  # becomes an inner net that the repair after global route sees.
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   incr added

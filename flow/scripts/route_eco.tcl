@@ -1,6 +1,3 @@
-# Route-stage ECO: the TX pin paths' threshold swaps, planned by tx_eco.tcl in
-# a session of the slow corner alone on a copy of the routed database, and
-# applied here. A swap keeps the cell's outline and pins, so no wire changes.
 set eco_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 set eco_plan $::env(RESULTS_DIR)/5_2_route_eco_plan.txt
 set eco_log $::env(LOG_DIR)/5_2_route_eco.log

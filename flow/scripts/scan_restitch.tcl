@@ -1,15 +1,3 @@
-# Scan chains ordered by clock leaf, once the tree is built.
-#
-# scan_stitch.tcl stitches each chain before the tree, in a serpentine over
-# the placement, so that a chain's neighbours often sit on different leaves of
-# the tree: in run release-10, 1,975 of the 4,541 hold buffers stood on scan
-# inputs, where the capturing flop's clock came a median 27 ps after the
-# launching one's at FF, against about 32 ps from clock to the next SI.
-# Here each chain keeps its flops, its first and its last flop, and its ports,
-# and takes its middle flops leaf by leaf: the leaves in a serpentine over
-# their centres, the flops of a leaf in a serpentine over their places. Hold
-# at a scan input then binds only where the chain passes from one leaf to the
-# next. Sourced by cts_finish.tcl with the tree built, before the repairs.
 proc hb_restitch_serpentine { items band } {
   # items: {x y payload}
   set keyed {}
@@ -21,6 +9,10 @@ proc hb_restitch_serpentine { items band } {
   lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
 }
 
+# The middle flops of each chain are reordered leaf by leaf once the tree is
+# built, because the serpentine of scan_stitch.tcl often puts neighbours on
+# different leaves. In run release-10, 1,975 of the 4,541 hold buffers stood on
+# scan inputs, whose capture clock came a median 27 ps late at FF.
 proc hb_restitch_chains { } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

@@ -1,10 +1,3 @@
-# Diagnostic hook for the global-route stage (make sram-clk-guides): sources
-# the project's own groute_setup.tcl, lets the stage's first global_route run
-# as the flow runs it, lists the route guides of every SRAM clock net
-# (sram_clk_*) against the Manhattan length of its pins, and ends the session
-# there, before any repair. It is a report, not a check: it fails only when it
-# cannot measure (no SRAM clock net, a net with no guides, a pin with no place).
-
 # the stage's own check of the routes would stop the session first
 set ::hb_skip_route_check 1
 source $::env(HB_SCRIPTS)/groute_setup.tcl

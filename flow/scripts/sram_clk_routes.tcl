@@ -1,14 +1,3 @@
-# Global routes of the SRAM clock nets (sram_clk_*), each against the
-# Manhattan length of its pins (the bounding box of the buffer's output and
-# the SRAM's two clock pins). The route's length is the global router's own
-# (grt::route_layer_lengths, summed over the layers), so pin-access boxes and
-# via stacks do not count, as they would in the guides.
-#
-# hb_sram_clk_routes returns one {net pins manhattan_um route_um upper_um
-# grid_um} per net, upper_um being the length on M5 and above and grid_um the
-# Manhattan length between the centres of the global-route cells that hold
-# the pins (at least one cell), the shortest route the router can draw; it
-# stops the session with FLW-0985 where it cannot measure.
 # centre of the global-route cell that holds coordinate value, on a grid given
 # as the cells' lower edges
 proc hb_gcell_centre { grid value } {
@@ -25,6 +14,8 @@ proc hb_gcell_centre { grid value } {
   expr { ($low + $high) / 2 }
 }
 
+# Route lengths come from grt::route_layer_lengths rather than the guides, so
+# that pin-access boxes and via stacks do not count.
 proc hb_sram_clk_routes { } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

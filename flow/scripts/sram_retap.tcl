@@ -1,16 +1,4 @@
-# SRAM clock taps by arrival.
-# Sourced by cts_finish.tcl once the constraints are read again with the tree
-# built and the parasitics estimated. Each SRAM's clock buffer (sram_clkbuf_N,
-# which in a channel feeds a second buffer at the pins, sram_clkpin_N)
-# was first fed two levels above the register leaf nearest the SRAM; here it
-# moves to the net of clk_core's free-running register tree whose arrival,
-# plus the buffer's and wires' delay to the SRAM's clock pins, comes nearest
-# the lower quartile of the arrivals at clk_core's registers. The buffer's delay is modelled
-# as a constant plus a term in the Manhattan distance from the tap's driver,
-# fitted over the SRAMs at each round.
-#
 # Hook scripts run inside a procedure, so what the procedures here share is global.
-
 global hb_block hb_dbu hb_register_arrivals hb_target hb_sram_buffers hb_first hb_last hb_samples hb_round \
   hb_best_score hb_best_taps
 source $::env(HB_SCRIPTS)/clock_procs.tcl

@@ -1,6 +1,6 @@
-# Returns the synchronizer flops of the block: the stage1_q flops and the flop
-# that each one feeds, directly or through one inverter or buffer, since
-# synthesis names the second stage after the net it drives.
+# synchronizer flops
+# The second stage is also found from each stage1_q flop, directly or through
+# one inverter or buffer, because synthesis names it after the net it drives.
 proc synchronizer_stages { block } {
   set stages {}
   foreach inst [$block getInsts] {

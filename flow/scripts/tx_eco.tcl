@@ -1,15 +1,7 @@
-# Threshold-swap ECO for the TX pin paths, planned at SS in a session of that
-# corner alone, since with both corners loaded tx_fclk's latency mixes them.
-# Cells on a TX pin path whose setup slack is under HB_ECO_MARGIN_PS move to
-# the SLVT twin of the same footprint, one cell a pin a round, as long as no TX
-# pin falls under HB_ECO_HOLD_MARGIN_PS of hold slack. A swap keeps the
-# cell's outline and pins, so the routes stand. The plan (instance, old master,
-# new master) goes to HB_ECO_PLAN for the routing session to apply.
-#
-# Environment: HB_REPORT_CORNER (SS), HB_REPORT_DB, HB_REPORT_DIR, FLOW_HOME,
-# HB_ECO_PLAN, HB_ECO_MARGIN_PS, HB_ECO_HOLD_MARGIN_PS.
 set report_name "tx eco"
 source [file join [file dirname [info script]] report_setup.tcl]
+# The ECO is planned in a session of SS alone, because with both corners loaded
+# tx_fclk's latency mixes them.
 if {$corner ne "SS"} {
     stop "the ECO is planned at SS, not $corner"
 }
