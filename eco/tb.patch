@@ -1,3 +1,21 @@
+--- a/tb/hatchettite_bert_tb.sv
++++ b/tb/hatchettite_bert_tb.sv
+@@ -112,6 +112,7 @@
+   `include "hb_tb_ring.svh"
+   `include "hb_tb_traffic.svh"
+   `include "hb_tb_control.svh"
++  `include "hb_tb_status.svh"
+ 
+   // clocks
+   task automatic start_clocks();
+@@ -241,6 +242,7 @@
+       "reseed": test_reseed();
+       "phases": test_phases();
+       "saturation": test_saturation();
++      "status": test_status();
+       default: fail($sformatf("unknown test %s", test_name));
+     endcase
+     finish_run();
 --- a/tb/hb_tb_model.svh
 +++ b/tb/hb_tb_model.svh
 @@ -7,6 +7,15 @@
@@ -172,3 +190,460 @@
    endcase
  endfunction
  
+--- a/tb/hb_tb_status.svh
++++ b/tb/hb_tb_status.svh
+@@ -0,0 +1,454 @@
++// clk_core cycles from pushing an errored segment on an idle lane to its loss on the lop pins
++int loss_delay [2] = '{-1, -1};
++
++// channels whose bits take both values on each engine
++localparam int LOSS_CHANNEL_A = 9'h155;
++localparam int LOSS_CHANNEL_B = 9'h0AA;
++
++int race_channels [$] = '{9'h1FF, 9'h000, 9'h0F0, 9'h12F, 9'h033, 9'h1CC};
++
++function automatic bit model_loss_seen(input int engine);
++  logic [63:0] word;
++
++  word = status_word(engine);
++  return word[1];
++endfunction
++
++function automatic int model_loss_channel(input int engine);
++  logic [63:0] word;
++
++  word = status_word(engine);
++  return int'(word[24:16]);
++endfunction
++
++task automatic status_case(input string name);
++  section = {"status ", name};
++endtask
++
++task automatic status_pass();
++  $display("%s: pass", section);
++endtask
++
++// the reference must agree with the fields that the test expects before the design is read
++task automatic expect_fields(input int engine, input bit seen, input int channel, input string what,
++                             input int op = OP_READ);
++  logic [63:0] word;
++
++  word = status_word(engine);
++  if (word[1] != seen || int'(word[24:16]) != channel)
++    fail($sformatf("bench reference holds loss_seen %0d and loss_channel %0d for engine %0d, the test expects %0d and %0d",
++                   word[1], word[24:16], engine, seen, channel));
++  ring_expect(engine, TABLE_STATUS, random_below(512), what, op);
++endtask
++
++// an analyzer word in sync with three errored segments in its history, so the next errored one is a loss
++task automatic prime_loss(input int engine, input int channel);
++  int          poly;
++  logic        invert;
++  logic [30:0] state;
++
++  poly = random_below(poly_count);
++  invert = random32();
++  state = random_state_of(poly);
++  ring_write(engine, TABLE_ANALYZER, channel, analyzer_word(poly, invert, state, 1'b1) | (64'h7 << 40));
++  source_table[engine][channel] = generator_word(poly, invert, state);
++endtask
++
++task automatic wait_lane_idle(input int engine);
++  while (segment_queue[engine].size() != 0)
++    wait_rx_tick(engine);
++  repeat (16) wait_rx_tick(engine);
++endtask
++
++task automatic wait_losses(input int engine, input longint count);
++  longint limit;
++
++  limit = core_cycle + ALARM_LIMIT;
++  while (losses_seen[engine] < count && core_cycle < limit)
++    @(core_tick);
++  if (losses_seen[engine] < count)
++    fail($sformatf("lop%0d: %0d loss events, expected %0d", engine, losses_seen[engine], count));
++endtask
++
++// a loss on an idle lane, which also measures loss_delay
++task automatic cause_loss(input int engine, input int channel);
++  longint seen;
++  longint pushed;
++
++  prime_loss(engine, channel);
++  wait_lane_idle(engine);
++  seen = losses_seen[engine];
++  pushed = core_cycle;
++  push_segment(engine, channel, 15, 1);
++  wait_losses(engine, seen + 1);
++  loss_delay[engine] = int'(loss_cycles[engine][$] - pushed);
++endtask
++
++// losses of the given channels at consecutive edges from first_edge on
++task automatic push_losses_at(input int engine, input int channels [$], input longint first_edge);
++  longint seen;
++
++  if (loss_delay[engine] < 0)
++    fail($sformatf("bench: no loss delay measured on lane %0d", engine));
++  do
++    wait_rx_tick(engine);
++  while (core_cycle < first_edge - loss_delay[engine]);
++  if (core_cycle != first_edge - loss_delay[engine] || segment_queue[engine].size() != 0)
++    fail($sformatf("bench: losses for edge %0d planned too late", first_edge));
++  seen = losses_seen[engine];
++  foreach (channels[i])
++    push_segment(engine, channels[i], 15, 1);
++  wait_losses(engine, seen + channels.size());
++  foreach (channels[i]) begin
++    longint cycle;
++    cycle = loss_cycles[engine][loss_cycles[engine].size() - channels.size() + i];
++    if (cycle != first_edge + i)
++      fail($sformatf("bench: loss on channel %0d at edge %0d, planned for %0d", channels[i], cycle, first_edge + i));
++  end
++endtask
++
++task automatic ensure_loss_seen(input int engine, input int channel);
++  if (!model_loss_seen(engine) || loss_delay[engine] < 0)
++    cause_loss(engine, channel);
++endtask
++
++task automatic clear_fields(input int engine);
++  logic [63:0] data;
++
++  if (model_loss_seen(engine))
++    ring_read(engine, TABLE_STATUS, random_below(512), data, OP_CLEAR);
++endtask
++
++// requests on both ports, and clean segments on the lanes in the mask, of channels that reacquire and stay in sync
++function automatic void status_background(input int cycles, input int lanes);
++  for (int i = 0; i < cycles; i++)
++    for (int engine = 0; engine < 2; engine++) begin
++      push_request(engine, 256 + random_below(40), random_below(16), random_below(8) == 0);
++      if (lanes[engine])
++        push_segment(engine, 256 + random_below(40), random_below(16));
++    end
++endfunction
++
++// A ring tick from which a status access puts ring_clk edge L + 2 at this fraction of a
++// clk_core period after a clk_core edge. The access's four bytes go out at the next four
++// ticks, so L + 2 is seven ring_clk periods on.
++task automatic ring_phase(input real low, input real high);
++  real phase;
++
++  wait_ring_sent();
++  do begin
++    @(ring_tick);
++    phase = (ring_edge_time + 7.0 * RING_PERIOD_NS - core_edge_time) / period_ns;
++    phase = phase - $floor(phase);
++  end while (phase < low || phase > high);
++endtask
++
++// a read-and-clear whose edge c meets losses at consecutive edges from c + offset
++task automatic clear_race(input int engine, input int offset, input int events, input bit primed, input real phase);
++  string       where [3] = '{"c - 1", "c", "c + 1"};
++  string       second;
++  int          channels [$];
++  int          prior;
++  longint      clear_edge;
++  bit          returned_seen;
++  int          returned_channel;
++  bit          after_seen;
++  int          after_channel;
++  logic [63:0] expected;
++
++  second = (events == 2) ? {" and ", where[offset + 2]} : "";
++  status_case($sformatf("clear at edge c, engine %0d, loss at %s%s, loss_seen %0d before", engine, where[offset + 1],
++                        second, primed));
++  prior = race_channels[(offset + 2 * events + 3 * primed) % race_channels.size()];
++  for (int i = 0; i < events; i++)
++    channels.push_back(race_channels[(offset + 2 * events + 3 * primed + 1 + i) % race_channels.size()]);
++
++  clear_fields(engine);
++  if (primed || loss_delay[engine] < 0)
++    cause_loss(engine, prior);
++  if (!primed)
++    clear_fields(engine);
++  foreach (channels[i])
++    prime_loss(engine, channels[i]);
++
++  // the word returned holds the first loss before c, and c starts the next summary
++  returned_seen = primed || offset < 0;
++  returned_channel = primed ? prior : (offset < 0 ? channels[0] : 0);
++  after_seen = offset + events > 0;
++  after_channel = !after_seen ? 0 : (offset < 0 ? channels[1] : channels[0]);
++  expected = {39'd0, 9'(returned_channel), 4'd0, 4'(poly_count), 6'd0, returned_seen, status_overflow[engine]};
++
++  ring_phase(phase, phase + 0.2);
++  fork
++    ring_job_run(engine, TABLE_STATUS, OP_CLEAR, random_below(512), '0, RING_TIMEOUT_NS, 2, '0, "");
++    begin
++      @(ring_job_sent);
++      clear_edge = ring_job_edge;
++      push_losses_at(engine, channels, clear_edge + offset);
++    end
++  join
++  if (ring_job_rdata != expected)
++    fail($sformatf("read-and-clear returned %016h, expected %016h", ring_job_rdata, expected));
++  expect_fields(engine, after_seen, after_channel, "after the read-and-clear");
++  status_pass();
++endtask
++
++// a lane reset in mid-traffic with loss_seen set, and a read-and-clear at the first clk_core edge after it
++task automatic status_rx_reset(input int lane);
++  int          channel;
++  logic [63:0] expected;
++  longint      seen;
++  longint      pushed;
++
++  status_case($sformatf("rx%0d reset", lane));
++  ensure_loss_seen(lane, LOSS_CHANNEL_B);
++  ensure_loss_seen(1 - lane, LOSS_CHANNEL_A);
++  status_background(400, 2'b11 ^ (2'b01 << lane));
++  for (int i = 0; i < 30; i++)
++    push_segment(lane, 256 + random_below(40), random_below(16));
++  wait_lane_idle(lane);
++  rx_reset_assert(lane);
++  repeat (3) wait_rx_tick(lane);
++
++  expected = status_word(lane);
++  fork
++    ring_job_run(lane, TABLE_STATUS, OP_CLEAR, random_below(512), '0, RING_TIMEOUT_NS, 2, '0,
++                 "at the first edge after a lane reset");
++    begin
++      @(ring_job_sent);
++      do
++        wait_rx_tick(lane);
++      while (core_cycle < ring_job_edge - 1);
++      if (core_cycle != ring_job_edge - 1)
++        fail("bench: lane reset released after edge c");
++      if (lane == 0)
++        rst_rx0_n = 1'b1;
++      else
++        rst_rx1_n = 1'b1;
++      rx_in_reset[lane] = 1'b0;
++      rx_release_cycle[lane] = rx_cycle[lane];
++    end
++  join
++  if (ring_job_rdata != expected || !expected[1])
++    fail($sformatf("read-and-clear after a lane reset returned %016h, expected %016h", ring_job_rdata, expected));
++  expect_fields(lane, 1'b0, 0, "after the read-and-clear");
++  expect_fields(1 - lane, 1'b1, model_loss_channel(1 - lane), "after a reset of the other lane");
++  status_pass();
++
++  // a loss whose segment the core side has read when the lane reset comes
++  status_case($sformatf("rx%0d reset after a segment was read", lane));
++  channel = race_channels[lane];
++  prime_loss(lane, channel);
++  wait_lane_idle(lane);
++  seen = losses_seen[lane];
++  pushed = core_cycle;
++  push_segment(lane, channel, 15, 1);
++  while (core_cycle < pushed + loss_delay[lane] - 3)
++    @(core_tick);
++  rx_reset_assert(lane);
++  wait_losses(lane, seen + 1);
++  repeat (3) wait_rx_tick(lane);
++  rx_reset_release(lane);
++  expect_fields(lane, 1'b1, channel, "after a lane reset");
++  drain();
++  status_pass();
++endtask
++
++task automatic status_core_reset();
++  localparam int CHANNEL = 77;
++  ring_frame_t frame;
++  bit          received;
++  logic [63:0] data;
++  int          status;
++
++  status_case("core reset");
++  ensure_loss_seen(0, LOSS_CHANNEL_A);
++  ensure_loss_seen(1, LOSS_CHANNEL_B);
++  status_background(400, 2'b11);
++  wait_cycles(100);
++  wait_ring_sent();
++  core_reset_assert();
++  status_background(600, 2'b11);
++  wait_cycles(8);
++
++  // the first request taken ends at ring_clk edge 2 of the release, and its edge c is clk_core edge 131
++  @(ring_tick);
++  ring_request(0, TABLE_STATUS, OP_CLEAR, CHANNEL, '0);
++  repeat (3) @(ring_tick);
++  @(core_tick);
++  core_reset_release();
++  ring_wait(frame, received, RING_TIMEOUT_NS);
++  if (!received)
++    fail("no response to a read-and-clear ending at ring_clk edge 2 of a core reset release");
++  ring_check_response(frame, 0, TABLE_STATUS, OP_CLEAR, CHANNEL, data, status);
++  if (status != 0 || data != status_word(0, core_release_cycle + 131) || data != {52'd0, 4'(poly_count), 8'd0})
++    fail($sformatf("read-and-clear after a core reset returned %016h with status %0d", data, status));
++  clear_status(0, core_release_cycle + 131);
++  expect_fields(0, 1'b0, 0, "after a core reset");
++  expect_fields(1, 1'b0, 0, "after a core reset");
++  drain();
++
++  cause_loss(1, LOSS_CHANNEL_A);
++  expect_fields(1, 1'b1, LOSS_CHANNEL_A, "after the first loss past a core reset");
++  expect_fields(0, 1'b0, 0, "after a loss on engine 1");
++  status_pass();
++endtask
++
++task automatic status_ring_reset();
++  logic [63:0] expected;
++  logic [63:0] data;
++  longint      clear_edge;
++  ring_frame_t frame;
++  int          status;
++  int          channel;
++
++  // the node drops a read-and-clear that a ring reset meets before it raises its request
++  status_case("ring reset, access in the node");
++  ensure_loss_seen(0, LOSS_CHANNEL_B);
++  status_background(600, 2'b11);
++  wait_cycles(30);
++  wait_ring_sent();
++  ring_request(0, TABLE_STATUS, OP_CLEAR, 5, '0);
++  wait_ring_sent(1);
++  ring_reset(3);
++  if (request_queue[0].size() == 0 || segment_queue[0].size() == 0)
++    fail("the traffic ended before the ring reset");
++  ring_send_idle(2);
++  expect_fields(0, 1'b1, model_loss_channel(0), "in the first frame after a ring reset");
++  ring_expect_silence("a read-and-clear dropped by a ring reset");
++  status_pass();
++
++  // one that the core has taken still clears the fields, and its response is lost
++  status_case("ring reset, access taken by the core");
++  channel = 300;
++  status_background(600, 2'b11);
++  wait_cycles(30);
++  wait_ring_sent();
++  ring_request(0, TABLE_STATUS, OP_CLEAR, channel, '0);
++  wait_ring_sent(1);
++  clear_edge = access_edge();
++  while (core_cycle < clear_edge + 1)
++    @(core_tick);
++  expected = status_word(0, clear_edge);
++  clear_status(0, clear_edge);
++  ring_reset(3);
++  if (request_queue[0].size() == 0 || segment_queue[0].size() == 0)
++    fail("the traffic ended before the ring reset");
++  if (ring_frames.size() != 0) begin
++    frame = ring_frames.pop_front();
++    ring_check_response(frame, 0, TABLE_STATUS, OP_CLEAR, channel, data, status);
++    if (status != 0 || data != expected)
++      fail($sformatf("read-and-clear across a ring reset returned %016h with status %0d, expected %016h", data,
++                     status, expected));
++  end
++  ring_send_idle(2);
++  expect_fields(0, 1'b0, 0, "in the first frame after a ring reset");
++  drain();
++  status_pass();
++endtask
++
++task automatic test_status();
++  int poly;
++
++  // reset values, by both read operations
++  status_case("zero after reset");
++  for (int engine = 0; engine < 2; engine++) begin
++    expect_fields(engine, 1'b0, 0, "after reset");
++    expect_fields(engine, 1'b0, 0, "after reset", OP_RESERVED);
++  end
++  status_pass();
++
++  status_case("loss on one engine");
++  cause_loss(0, LOSS_CHANNEL_A);
++  expect_fields(0, 1'b1, LOSS_CHANNEL_A, "after a loss on engine 0");
++  expect_fields(1, 1'b0, 0, "after a loss on engine 0");
++  cause_loss(1, LOSS_CHANNEL_B);
++  expect_fields(1, 1'b1, LOSS_CHANNEL_B, "after a loss on engine 1");
++  expect_fields(0, 1'b1, LOSS_CHANNEL_A, "after a loss on engine 1");
++  status_pass();
++
++  // engine 0 reacquires from cleared fields and engine 1 with loss_seen set
++  status_case("reacquire");
++  clear_fields(0);
++  for (int engine = 0; engine < 2; engine++) begin
++    poly = random_below(poly_count);
++    setup_analyzer(engine, 20 + engine, poly, random32(), random_state_of(poly), 1'b0);
++    for (int i = 0; i < 10; i++)
++      push_segment(engine, 20 + engine, random_below(16));
++  end
++  drain();
++  if (model_alarms[0][20][1] != 1 || model_alarms[1][21][1] != 1)
++    fail("bench reference gave no reacquire");
++  expect_fields(0, 1'b0, 0, "after a reacquire");
++  expect_fields(1, 1'b1, LOSS_CHANNEL_B, "after a reacquire");
++  status_pass();
++
++  // a later loss, and two losses at consecutive edges
++  status_case("second loss");
++  cause_loss(0, LOSS_CHANNEL_B);
++  cause_loss(0, LOSS_CHANNEL_A);
++  expect_fields(0, 1'b1, LOSS_CHANNEL_B, "after a second loss");
++  clear_fields(1);
++  prime_loss(1, LOSS_CHANNEL_A);
++  prime_loss(1, LOSS_CHANNEL_B);
++  wait_lane_idle(1);
++  push_segment(1, LOSS_CHANNEL_A, 15, 1);
++  push_segment(1, LOSS_CHANNEL_B, 15, 1);
++  drain();
++  if (loss_cycles[1][$] != loss_cycles[1][$ - 1] + 1)
++    fail("bench: the two losses are not at consecutive edges");
++  expect_fields(1, 1'b1, LOSS_CHANNEL_A, "after losses at consecutive edges");
++  status_pass();
++
++  // lane 1 faster than clk_core until its fifo overflows
++  status_case("plain read with overflow");
++  for (int channel = 200; channel < 204; channel++)
++    wild[1][channel] = 1'b1;
++  rx_period_ns[1] = 0.8 * period_ns;
++  for (int i = 0; i < 300; i++)
++    push_segment(1, 200 + i % 4, 15);
++  drain();
++  push_segment_idle(1, 40);
++  drain();
++  rx_period_ns[1] = period_ns;
++  loss_delay[1] = -1;
++  status_overflow[1] = 1'b1;
++  for (int i = 0; i < 2; i++) begin
++    expect_fields(1, 1'b1, LOSS_CHANNEL_A, "after an overflow");
++    expect_fields(1, 1'b1, LOSS_CHANNEL_A, "after an overflow", OP_RESERVED);
++  end
++  expect_fields(0, 1'b1, LOSS_CHANNEL_B, "after an overflow of lane 1");
++  status_pass();
++
++  status_case("write");
++  ring_write(1, TABLE_STATUS, 0, '0);
++  ring_write(1, TABLE_STATUS, 511, '1);
++  expect_fields(1, 1'b1, LOSS_CHANNEL_A, "after writes");
++  clear_fields(0);
++  ring_write(0, TABLE_STATUS, 0, '1);
++  expect_fields(0, 1'b0, 0, "after a write of ones");
++  cause_loss(0, LOSS_CHANNEL_B);
++  status_pass();
++
++  status_case("read-and-clear");
++  expect_fields(1, 1'b1, LOSS_CHANNEL_A, "", OP_CLEAR);
++  expect_fields(1, 1'b0, 0, "after read-and-clear");
++  if (status_word(1)[0])
++    fail("bench reference kept overflow through a read-and-clear");
++  expect_fields(0, 1'b1, LOSS_CHANNEL_B, "after read-and-clear of engine 1");
++  expect_fields(0, 1'b1, LOSS_CHANNEL_B, "", OP_CLEAR);
++  expect_fields(0, 1'b0, 0, "after read-and-clear");
++  status_pass();
++
++  // every row of the table, at two phases of ring_clk edge L + 2 against clk_core
++  for (int engine = 0; engine < 2; engine++)
++    for (int primed = 0; primed < 2; primed++)
++      for (int events = 1; events <= 2; events++)
++        for (int offset = -1; offset + events <= 2; offset++)
++          clear_race(engine, offset, events, primed, engine == 0 ? 0.25 : 0.7);
++
++  status_core_reset();
++  for (int lane = 0; lane < 2; lane++)
++    status_rx_reset(lane);
++  status_ring_reset();
++endtask
