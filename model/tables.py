@@ -1,4 +1,4 @@
-from .analyzer import AnalyzerWord, CounterWord, analyze
+from .analyzer import LOSS, AnalyzerWord, CounterWord, analyze
 from .generator import GeneratorWord, generate
 from .prbs import POLY_COUNT
 
@@ -33,12 +33,17 @@ class Engine:
         self.analyzer = [AnalyzerWord().pack()] * CHANNELS
         self.counters = [CounterWord().pack()] * CHANNELS
         self.overflow = 0
+        self.loss_seen = 0
+        self.loss_channel = 0
 
     def table(self, index):
         return (self.generator, self.analyzer, self.counters)[index]
 
     def status_word(self):
-        return self.overflow | (self.poly_count & 0xF) << 8
+        return (self.overflow
+                | self.loss_seen << 1
+                | (self.poly_count & 0xF) << 8
+                | (self.loss_channel & 0x1FF) << 16)
 
     def set_overflow(self):
         self.overflow = 1
@@ -56,6 +61,11 @@ class Engine:
                          count, data, self.poly_count)
         self.analyzer[channel] = result.word.pack()
         self.counters[channel] = result.counters.pack()
+
+        # loss summary
+        if result.event == LOSS and not self.loss_seen:
+            self.loss_seen = 1
+            self.loss_channel = channel
         return result
 
     # ring accesses
@@ -68,6 +78,8 @@ class Engine:
             word = self.status_word()
             if op == READ_AND_CLEAR:
                 self.overflow = 0
+                self.loss_seen = 0
+                self.loss_channel = 0
             return 0 if op == WRITE else word
 
         words = self.table(table)

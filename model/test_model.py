@@ -420,6 +420,91 @@ class TableTest(unittest.TestCase):
         self.assertEqual(block.access(1, GENERATOR, READ, 3), (DONE, 0x1FF))
 
 
+class StatusTest(unittest.TestCase):
+    def lose(self, engine, channel):
+        source = GeneratorWord(state=0x1A5)
+        engine.access(ANALYZER, WRITE, channel, AnalyzerWord(state=source.state, in_sync=1, history=0b111).pack())
+        data, _ = generate(source, 15, 0)
+        return engine.receive(channel, 15, data ^ 1).event
+
+    def reacquire(self, engine, channel):
+        source = GeneratorWord(state=0x0F3)
+        engine.access(ANALYZER, WRITE, channel, AnalyzerWord(state=source.state).pack())
+        for _ in range(8):
+            data, source = generate(source, 15, 0)
+            event = engine.receive(channel, 15, data).event
+        return event
+
+    def fields(self, engine):
+        word = engine.access(STATUS, READ, 0)
+        return (word >> 1) & 1, (word >> 16) & 0x1FF
+
+    def test_reset_values(self):
+        block = Block()
+        self.assertEqual(self.lose(block.engines[1], 0x1FF), LOSS)
+        block.reset()
+        for engine in (0, 1):
+            self.assertEqual(block.access(engine, STATUS, READ, 0), (DONE, 0x600))
+
+    def test_loss_sets_its_own_engine(self):
+        block = Block()
+        first, second = block.engines
+        self.assertEqual(self.lose(first, 0x155), LOSS)
+        self.assertEqual(block.access(0, STATUS, READ, 0x1FF), (DONE, 0x155_0602))
+        self.assertEqual(self.fields(second), (0, 0))
+        self.lose(second, 0x0AA)
+        self.assertEqual(self.fields(second), (1, 0x0AA))
+        self.assertEqual(self.fields(first), (1, 0x155))
+
+    def test_loss_on_channel_zero(self):
+        engine = Engine()
+        self.lose(engine, 0)
+        self.assertEqual(engine.access(STATUS, READ, 0), 0x602)
+
+    def test_reacquire_sets_nothing(self):
+        engine = Engine()
+        self.assertEqual(self.reacquire(engine, 0x033), REACQUIRE)
+        self.assertEqual(self.fields(engine), (0, 0))
+        self.lose(engine, 0x1CC)
+        self.reacquire(engine, 0x033)
+        self.assertEqual(self.fields(engine), (1, 0x1CC))
+
+    def test_second_loss_keeps_first_channel(self):
+        engine = Engine()
+        self.lose(engine, 0x0F0)
+        self.assertEqual(self.lose(engine, 0x12F), LOSS)
+        self.assertEqual(self.fields(engine), (1, 0x0F0))
+        self.assertEqual(engine.counters[0x12F], CounterWord(errors=1, losses=1).pack())
+
+    def test_reads_and_writes_keep_fields(self):
+        engine = Engine()
+        engine.set_overflow()
+        self.lose(engine, 0x155)
+        for op in (READ, 3, WRITE, READ, 3):
+            self.assertEqual(engine.access(STATUS, op, 0x155, (1 << 64) - 1), 0 if op == WRITE else 0x155_0603)
+        self.assertEqual(engine.access(STATUS, WRITE, 0, 0), 0)
+        self.assertEqual(engine.status_word(), 0x155_0603)
+
+    def test_read_and_clear(self):
+        block = Block()
+        first, second = block.engines
+        first.set_overflow()
+        self.lose(first, 0x155)
+        self.lose(second, 0x0AA)
+        self.assertEqual(block.access(0, STATUS, READ_AND_CLEAR, 0), (DONE, 0x155_0603))
+        self.assertEqual(block.access(0, STATUS, READ, 0), (DONE, 0x600))
+        self.assertEqual(self.fields(second), (1, 0x0AA))
+        self.lose(first, 0x0AA)
+        self.assertEqual(block.access(0, STATUS, READ, 0), (DONE, 0x0AA_0602))
+
+    def test_ring_frames(self):
+        node = RingNode(Block())
+        self.lose(node.block.engines[1], 0x12F)
+        response = decode(node.receive(request(0, 1, STATUS, READ_AND_CLEAR, 0x012)))
+        self.assertEqual((response.status, response.channel, response.data), (DONE, 0x012, 0x12F_0602))
+        self.assertEqual(decode(node.receive(request(0, 1, STATUS, READ, 0))).data, 0x600)
+
+
 class FrameTest(unittest.TestCase):
     def test_command_layout(self):
         self.assertEqual(request(3, 1, COUNTERS, READ_AND_CLEAR, 0x1A5), [3, 0x1A, 0x01, 0xA5])
