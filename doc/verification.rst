@@ -164,6 +164,80 @@ next edge through accept_q, so the first rx_fclk edge after clk_core edge 130
 counts as edge 1 in that row. The ignored segments carry bit flips, so taking
 one of them shows in the counters or in the analyzer state.
 
+Status summary
+--------------
+
+Release 1.3 adds loss_seen and loss_channel to the status word. The bench's
+changes for it are held in ``eco/tb.patch``, and ``eco/design.patch`` adds
+the run ``+test=status``. ``make eco1-src`` applies both with the RTL patch to
+a copy under ``build/eco1``.
+
+The reference loads an engine's summary from the loss events on its lopN
+pins, each at the clk_core edge after which it is first visible there,
+because the design loads the summary at the same edge as the alarm register.
+For a status access the ring master takes L as the ring_clk edge that
+samples the last byte and places edge c at the fourth clk_core edge after the
+first one that follows L + 2. A zero-delay simulation never resolves the
+request synchronizer late, so the fifth edge that the interface allows is not
+accepted. The word returned is the reference word as it stood before edge c,
+and a read-and-clear keeps only the loss events from edge c on.
+
+A loss is made with one errored segment after a ring write of an analyzer
+word in sync with three errored segments in its history. On an idle lane the
+delay from a segment to its loss is constant, so the previous loss gives the
+delay and the bench can place a loss on a chosen edge. The bench fails when a
+loss lands on another edge than the one planned. Each test prints its name
+and ``pass``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Checks
+   * - zero after reset
+     - both engines read zero fields by operations 0 and 3
+   * - loss on one engine
+     - a loss on engine 0 (channel 0x155) sets its fields and leaves engine
+       1 at zero, and a loss on engine 1 (channel 0x0AA) leaves engine 0's
+   * - reacquire
+     - a reacquire leaves cleared fields at zero and set fields unchanged
+   * - second loss
+     - a later loss and a loss at the next edge keep the first channel
+   * - plain read with overflow
+     - lane 1 at 0.8 times the clk_core period overflows its FIFO, and
+       operations 0 and 3, twice each, return overflow and both fields
+       unchanged
+   * - write
+     - writes of zeros and of ones are answered done with zero data and
+       change no field
+   * - read-and-clear
+     - read-and-clear of the other three tables leaves the fields, and of
+       the status word returns overflow and both fields, clears them and
+       leaves the other engine's
+   * - clear at edge c
+     - each row of the clear table, with loss_seen 0 and 1 before the
+       losses, on engine 0 with L + 2 at 0.25 to 0.45 of a clk_core period
+       after an edge and on engine 1 at 0.7 to 0.9 (20 cases)
+   * - core reset
+     - with loss_seen set on both engines and traffic running, a
+       read-and-clear whose last byte is sampled at ring_clk edge 2 of the
+       release (edge c 131) returns zero fields for both engines, and the
+       next loss sets them
+   * - rx0 reset, rx1 reset
+     - with loss_seen set and the other lane and both request ports
+       running, a read-and-clear whose edge c is the first clk_core edge
+       after the pin rises returns the fields as they were, and a loss whose
+       segment entered the analyzer before the reset sets the cleared fields
+   * - ring reset
+     - a read-and-clear dropped in the node by a reset asserted 2 ns after L
+       leaves the fields, which the frame with its first byte at ring_clk
+       edge 4 reads, and one reset after its edge c clears them although its
+       response is lost
+
+The run takes about 1 s. Traffic in the reset tests comes from channels that
+receive clean segments only, so that no loss other than the planned ones
+changes the fields while a read is in flight.
+
 
 Unit tests
 ==========

@@ -22,7 +22,7 @@
  // far-end generators feeding the RX lanes
  logic [63:0] source_table    [2][512];
  
-+// loss events of each engine since its last status clear, in the order of their edges
++// loss events since each engine's last status clear
 +typedef struct {
 +  longint     cycle;
 +  logic [8:0] channel;
@@ -38,7 +38,7 @@
    return {8'd0, losses, errors};
  endfunction
  
-+// status word as it stands just before edge clear_edge
++// status word just before edge clear_edge
 +function automatic logic [63:0] status_word(input int engine, input longint clear_edge = 64'h7FFF_FFFF_FFFF_FFFF);
 +  logic [63:0] word;
 +
@@ -79,7 +79,7 @@
  endtask
  
 -// alarms
-+// alarms, where every loss on the pins also loads the engine's status summary
++// alarms, and the loss summary that loads with them
 +longint losses_seen [2] = '{0, 0};
 +longint loss_cycles [2][$];
 +
@@ -123,14 +123,13 @@
    #(2.0);
    if (!rst_ring_n)
      ring_reset_cycles++;
-@@ -162,6 +165,21 @@
+@@ -162,6 +165,20 @@
      fail($sformatf("ring: response to %s with status %0d carries data %016h", what, status, data));
  endtask
  
-+// Edge c of a status access whose last byte went out at this ring tick. The byte is
-+// sampled at ring_clk edge L, one period on, and the node raises its request at L + 2.
-+// A zero-delay simulation never resolves the request synchronizer late, so edge c is
-+// the fourth clk_core edge after the first one that follows L + 2.
++// Edge c of a status access whose last byte went out at this tick, so that ring_clk edge L
++// is one period on. Zero-delay simulation never resolves the synchronizer late, so edge c
++// is taken as the fourth clk_core edge after the first one past L + 2.
 +function automatic longint access_edge();
 +  realtime raised;
 +  longint  first;
@@ -145,7 +144,7 @@
  // one process performs every access, so its checks are built once
  // compare is 0 for none, 1 for a done status, 2 for done and data, 3 for a write that the reference takes over
  typedef struct {
-@@ -181,6 +199,8 @@
+@@ -181,6 +198,8 @@
  bit          ring_job_busy = 1'b0;
  logic [63:0] ring_job_rdata;
  int          ring_job_status;
@@ -154,7 +153,7 @@
  
  always begin
    ring_frame_t frame;
-@@ -192,6 +212,12 @@
+@@ -192,6 +211,12 @@
    if (ring_frames.size() != 0)
      fail($sformatf("ring: unexpected frame before %s (%s)", what, frame_text(ring_frames[0])));
    ring_request(ring_job.engine, ring_job.table_index, ring_job.op, ring_job.channel, ring_job.wdata);
@@ -167,12 +166,12 @@
    ring_wait(frame, received, ring_job.timeout_ns);
    if (!received)
      fail($sformatf("ring: no response to %s", what));
-@@ -199,6 +225,13 @@
+@@ -199,6 +224,13 @@
                        ring_job_status);
    if (ring_job.compare != 0 && ring_job_status != 0)
      fail($sformatf("ring: busy answer to %s", what));
 +
-+  // a status read returns the word before its edge c, and read-and-clear clears it there
++  // status word at edge c
 +  if (ring_job.table_index == TABLE_STATUS && ring_job.op != OP_WRITE && ring_job_status == 0) begin
 +    ring_job.expected = status_word(ring_job.engine, ring_job_edge);
 +    if (ring_job.op == OP_CLEAR)
@@ -181,7 +180,7 @@
    if (ring_job.compare == 2 && ring_job_rdata != ring_job.expected)
      fail($sformatf("ring: %s returned %016h, expected %016h%s", what, ring_job_rdata, ring_job.expected,
                     ring_job.what == "" ? "" : {" ", ring_job.what}));
-@@ -258,7 +291,7 @@
+@@ -258,7 +290,7 @@
      TABLE_GENERATOR: return generator_table[engine][channel];
      TABLE_ANALYZER: return analyzer_table[engine][channel];
      TABLE_COUNTERS: return counter_word(error_table[engine][channel], loss_table[engine][channel]);
@@ -192,7 +191,7 @@
  
 --- a/tb/hb_tb_status.svh
 +++ b/tb/hb_tb_status.svh
-@@ -0,0 +1,454 @@
+@@ -0,0 +1,458 @@
 +// clk_core cycles from pushing an errored segment on an idle lane to its loss on the lop pins
 +int loss_delay [2] = '{-1, -1};
 +
@@ -224,7 +223,7 @@
 +  $display("%s: pass", section);
 +endtask
 +
-+// the reference must agree with the fields that the test expects before the design is read
++// reference fields first, then the design's word
 +task automatic expect_fields(input int engine, input bit seen, input int channel, input string what,
 +                             input int op = OP_READ);
 +  logic [63:0] word;
@@ -236,7 +235,7 @@
 +  ring_expect(engine, TABLE_STATUS, random_below(512), what, op);
 +endtask
 +
-+// an analyzer word in sync with three errored segments in its history, so the next errored one is a loss
++// in sync with three errored segments in the history, so the next errored one is a loss
 +task automatic prime_loss(input int engine, input int channel);
 +  int          poly;
 +  logic        invert;
@@ -279,7 +278,7 @@
 +  loss_delay[engine] = int'(loss_cycles[engine][$] - pushed);
 +endtask
 +
-+// losses of the given channels at consecutive edges from first_edge on
++// losses at consecutive edges from first_edge
 +task automatic push_losses_at(input int engine, input int channels [$], input longint first_edge);
 +  longint seen;
 +
@@ -314,7 +313,7 @@
 +    ring_read(engine, TABLE_STATUS, random_below(512), data, OP_CLEAR);
 +endtask
 +
-+// requests on both ports, and clean segments on the lanes in the mask, of channels that reacquire and stay in sync
++// clean traffic, so that no loss but the planned ones changes the fields
 +function automatic void status_background(input int cycles, input int lanes);
 +  for (int i = 0; i < cycles; i++)
 +    for (int engine = 0; engine < 2; engine++) begin
@@ -324,9 +323,8 @@
 +    end
 +endfunction
 +
-+// A ring tick from which a status access puts ring_clk edge L + 2 at this fraction of a
-+// clk_core period after a clk_core edge. The access's four bytes go out at the next four
-+// ticks, so L + 2 is seven ring_clk periods on.
++// A ring tick after which an access puts L + 2 at this fraction of a clk_core period past a
++// clk_core edge. Its bytes go out at the next four ticks, so L + 2 is seven periods on.
 +task automatic ring_phase(input real low, input real high);
 +  real phase;
 +
@@ -338,7 +336,7 @@
 +  end while (phase < low || phase > high);
 +endtask
 +
-+// a read-and-clear whose edge c meets losses at consecutive edges from c + offset
++// read-and-clear against losses from edge c + offset
 +task automatic clear_race(input int engine, input int offset, input int events, input bit primed, input real phase);
 +  string       where [3] = '{"c - 1", "c", "c + 1"};
 +  string       second;
@@ -366,7 +364,7 @@
 +  foreach (channels[i])
 +    prime_loss(engine, channels[i]);
 +
-+  // the word returned holds the first loss before c, and c starts the next summary
++  // expected words from the clear table
 +  returned_seen = primed || offset < 0;
 +  returned_channel = primed ? prior : (offset < 0 ? channels[0] : 0);
 +  after_seen = offset + events > 0;
@@ -388,7 +386,7 @@
 +  status_pass();
 +endtask
 +
-+// a lane reset in mid-traffic with loss_seen set, and a read-and-clear at the first clk_core edge after it
++// lane reset with loss_seen set, read at the first clk_core edge after it
 +task automatic status_rx_reset(input int lane);
 +  int          channel;
 +  logic [63:0] expected;
@@ -430,7 +428,7 @@
 +  expect_fields(1 - lane, 1'b1, model_loss_channel(1 - lane), "after a reset of the other lane");
 +  status_pass();
 +
-+  // a loss whose segment the core side has read when the lane reset comes
++  // loss of a segment read before the reset
 +  status_case($sformatf("rx%0d reset after a segment was read", lane));
 +  channel = race_channels[lane];
 +  prime_loss(lane, channel);
@@ -497,7 +495,7 @@
 +  int          status;
 +  int          channel;
 +
-+  // the node drops a read-and-clear that a ring reset meets before it raises its request
++  // read-and-clear dropped in the node
 +  status_case("ring reset, access in the node");
 +  ensure_loss_seen(0, LOSS_CHANNEL_B);
 +  status_background(600, 2'b11);
@@ -513,7 +511,7 @@
 +  ring_expect_silence("a read-and-clear dropped by a ring reset");
 +  status_pass();
 +
-+  // one that the core has taken still clears the fields, and its response is lost
++  // read-and-clear taken by the core
 +  status_case("ring reset, access taken by the core");
 +  channel = 300;
 +  status_background(600, 2'b11);
@@ -545,7 +543,7 @@
 +task automatic test_status();
 +  int poly;
 +
-+  // reset values, by both read operations
++  // reset values
 +  status_case("zero after reset");
 +  for (int engine = 0; engine < 2; engine++) begin
 +    expect_fields(engine, 1'b0, 0, "after reset");
@@ -562,7 +560,7 @@
 +  expect_fields(0, 1'b1, LOSS_CHANNEL_A, "after a loss on engine 1");
 +  status_pass();
 +
-+  // engine 0 reacquires from cleared fields and engine 1 with loss_seen set
++  // cleared and set fields
 +  status_case("reacquire");
 +  clear_fields(0);
 +  for (int engine = 0; engine < 2; engine++) begin
@@ -578,7 +576,7 @@
 +  expect_fields(1, 1'b1, LOSS_CHANNEL_B, "after a reacquire");
 +  status_pass();
 +
-+  // a later loss, and two losses at consecutive edges
++  // later loss, then losses at consecutive edges
 +  status_case("second loss");
 +  cause_loss(0, LOSS_CHANNEL_B);
 +  cause_loss(0, LOSS_CHANNEL_A);
@@ -626,6 +624,11 @@
 +  status_pass();
 +
 +  status_case("read-and-clear");
++  for (int table_index = TABLE_GENERATOR; table_index <= TABLE_COUNTERS; table_index++)
++    ring_expect(1, table_index, LOSS_CHANNEL_A, "", OP_CLEAR);
++  error_table[1][LOSS_CHANNEL_A] = '0;
++  loss_table[1][LOSS_CHANNEL_A] = '0;
++  expect_fields(1, 1'b1, LOSS_CHANNEL_A, "after read-and-clear of the other tables");
 +  expect_fields(1, 1'b1, LOSS_CHANNEL_A, "", OP_CLEAR);
 +  expect_fields(1, 1'b0, 0, "after read-and-clear");
 +  if (status_word(1)[0])
@@ -635,7 +638,7 @@
 +  expect_fields(0, 1'b0, 0, "after read-and-clear");
 +  status_pass();
 +
-+  // every row of the table, at two phases of ring_clk edge L + 2 against clk_core
++  // clear table at two phases of L + 2
 +  for (int engine = 0; engine < 2; engine++)
 +    for (int primed = 0; primed < 2; primed++)
 +      for (int events = 1; events <= 2; events++)
