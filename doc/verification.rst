@@ -174,7 +174,7 @@ a copy under ``build/eco1``.
 
 The reference loads an engine's summary from the loss events on its lopN
 pins, each at the clk_core edge after which it is first visible there,
-because the design loads the summary at the same edge as the alarm register.
+because the summary is loaded at the same edge as the alarm output register.
 For a status access the ring master takes L as the ring_clk edge that
 samples the last byte and places edge c at the fourth clk_core edge after the
 first one that follows L + 2. A zero-delay simulation never resolves the
