@@ -635,10 +635,12 @@ Each reset acts on the fields as follows.
      - unchanged. Segments that the core side has already read are analyzed
        normally, and their loss events set the fields.
    * - rst_ring_n
-     - unchanged by the reset. A read-and-clear that the core has already
-       taken still completes, so it can clear the fields while its response
-       is lost with the frames in flight. Software then reads the counters of
-       every channel of that engine to find the losses.
+     - unchanged by the reset. A read-and-clear clears the fields when
+       rst_ring_n is still high at edge c - 1, the edge at which the core
+       takes the access, even though its response is then lost with the
+       frames in flight. If the pin falls before that edge, the access is
+       dropped and the fields are kept. After such a reset software reads the
+       counters of every channel of that engine to find the losses.
 
 The fields let software find out with one read whether any channel of an
 engine has lost pattern, instead of reading the counters of all 512 channels.
