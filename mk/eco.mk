@@ -49,7 +49,7 @@ eco1-plan: eco1-synth
 	python3 eco/scripts/eco1_plan.py --old $(ECO1_START)/1_2_yosys.v --new $(ECO1_NETLIST) \
 	  --plan $(ECO1_DIR)/plan.tcl --report $(ECO1_DIR)/plan.txt
 
-eco1: eco1-plan
+eco1: finish eco1-plan
 	@test -r $(ECO1_START)/6_final.odb || { echo "eco1: release 1.2's final database is not built"; exit 1; }
 	mkdir -p $(ECO1_RESULTS)
 	cp $(ECO1_START)/6_final.odb $(ECO1_RESULTS)/6_eco1_start.odb
@@ -59,7 +59,8 @@ eco1: eco1-plan
 	  openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS) eco/scripts/eco1_leaves.tcl > $(ECO1_DIR)/leaves.log 2>&1
 	$(call hb_orfs,eco1) run RUN_SCRIPT=$(abspath eco/scripts/eco1_apply.tcl) RUN_LOG_NAME_STEM=6_eco1 \
 	  ECO1_PLAN=$(abspath $(ECO1_DIR))/plan.tcl ECO1_LEAVES=$(abspath $(ECO1_DIR))/leaves.txt \
-	  ECO1_LEAF_SLEW_PS=55 ECO1_LEAF_SINKS=2 ECO1_HOLD_MARGIN_PS=13 ECO1_STOP=$(ECO1_STOP)
+	  ECO1_LEAF_SLEW_PS=55 ECO1_LEAF_SINKS=2 ECO1_BRANCH_LOADS=6 ECO1_FAR_UM=15 ECO1_HOLD_MARGIN_PS=13 ECO1_SETUP_MARGIN_PS=60 \
+	  ECO1_STOP=$(ECO1_STOP)
 	$(call hb_orfs,eco1) do-6_report do-gds PRE_FINAL_REPORT_TCL=$(abspath eco/scripts/eco1_final.tcl)
 
 # release 1.3's views and own checks, beside release 1.2's

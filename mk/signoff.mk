@@ -26,9 +26,11 @@ own-checks: finish views
 signoff-run: finish
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
 
-# both halves run whatever the other gives, and either can fail the target
+# Release 1.2 and then its ECO: every part runs whatever the others give, and
+# any can fail the target.
 signoff: finish
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	exit $$status

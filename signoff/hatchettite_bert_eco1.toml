@@ -37,3 +37,24 @@ top = "hb_mutant_tb"
 files = ["build/eco1/src/tb/hatchettite_bert_tb.sv", "build/eco1/src/tests/mutants/hb_mutant_tb.sv", "build/eco1/src/tests/mutants/hb_bank_read_check.sv", "build/eco1/src/tests/mutants/hb_held_access_check.sv"]
 inc = ["build/eco1/src/tb"]
 plusargs = ["+test=ring", "+test=resets"]
+
+# release 1.3's hand-off views, copied from build/eco1/views by make eco1-handoff
+[[rebuilt]]
+committed = "handoff/release-1.3/hatchettite_bert.lef"
+built = "build/eco1/views/hatchettite_bert.lef"
+
+[[rebuilt]]
+committed = "handoff/release-1.3/hatchettite_bert_*.lib"
+built = "build/eco1/views/hatchettite_bert_*.lib"
+
+[[rebuilt]]
+committed = "handoff/release-1.3/hatchettite_bert_*.sdc"
+built = "build/eco1/views/hatchettite_bert_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/release-1.3/hatchettite_bert_pins.txt"
+built = "build/eco1/views/hatchettite_bert_pins.txt"
+
+[[rebuilt]]
+committed = "handoff/release-1.3/hatchettite_bert_chains.txt"
+built = "build/eco1/views/hatchettite_bert_chains.txt"

@@ -6,9 +6,19 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# start cells and their places
+# start cells, their places and their dont_touch marks
 foreach inst [$block getInsts] {
     set start([$inst getName]) [list [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    if {[$inst isDoNotTouch]} {
+        lappend kept_insts [$inst getName]
+    }
+}
+set kept_insts [expr {[info exists kept_insts] ? $kept_insts : {}}]
+set kept_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        lappend kept_nets [$net getName]
+    }
 }
 
 # registers by their name without the synthesis suffix
@@ -23,14 +33,14 @@ proc db_name {name} {
     string map {[ \\[ ] \\]} $name
 }
 
-# the stage's routing layers and adjustments, then global routes of the
-# start database, which the incremental routes and the parasitics build on
+# The stage's routing layers and adjustments. Only the nets that the ECO
+# changes get global routes, because the detailed router would otherwise
+# route every net of the block again.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-$::env(MAX_ROUTING_LAYER)
 foreach item $::env(HB_GRT_ADJUST) {
     regexp {^(M[0-9](?:-M[0-9])?):([0-9.]+)$} $item -> layers derate
     set_global_routing_layer_adjustment $layers $derate
 }
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/6_eco1_congestion_start.rpt
 global_route -start_incremental -allow_congestion
 
 set new_cells {}
@@ -229,17 +239,26 @@ proc driver_location {net} {
     return ""
 }
 
+proc is_leaf {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUFx* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set rejoined 0
 foreach ref [array names plan_net q:*] {
     set root $plan_net($ref)
     set choices {}
     foreach branch [branches $root] {
         set location [driver_location $branch]
-        if {$location ne ""} {
+        if {$location ne "" && [is_leaf $branch]} {
             lappend choices [list $branch {*}$location]
         }
     }
-    if {[llength $choices] < 2} {
+    if {[llength $choices] == 0 || ([llength $choices] == 1 && [lindex $choices 0 0] eq $root)} {
         continue
     }
     foreach iterm [$root getITerms] {
@@ -266,6 +285,74 @@ foreach ref [array names plan_net q:*] {
     }
 }
 utl::info FLW 1018 "ECO: $rejoined new loads moved to a nearer branch of their start net's buffer tree"
+
+# A start net drives its new loads through new buffers when they are more than
+# a branch would carry, a group of nearby loads a buffer, or when they lie far
+# from its driver, one buffer beside the driver, so that its old loads keep
+# their slew.
+set group_size $::env(ECO1_BRANCH_LOADS)
+set far [expr {round($::env(ECO1_FAR_UM) * $dbu)}]
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+set buffers 0
+proc new_buffer {net group x y} {
+    set name eco1_buffer_$::buffers
+    set buffer [odb::dbInst_create $::block $::buffer_master $name]
+    set output [odb::dbNet_create $::block eco1_buffer_net_$::buffers]
+    incr ::buffers
+    lappend ::new_cells $buffer
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach load $group {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $output
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set loads {}
+    set driver ""
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [[$iterm getInst] getLocation]
+        } elseif {[$iterm isInputSignal] && [lsearch -exact $new_cells [$iterm getInst]] >= 0} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $iterm $x $y]
+            incr sum_x $x
+            incr sum_y $y
+        }
+    }
+    if {[llength $loads] == 0 || $driver eq ""} {
+        continue
+    }
+    lassign $driver driver_x driver_y
+    set distance [expr {abs($sum_x / [llength $loads] - $driver_x) + abs($sum_y / [llength $loads] - $driver_y)}]
+    if {$distance > $far && [llength $loads] <= $group_size} {
+        new_buffer $net $loads $driver_x $driver_y
+        continue
+    }
+    if {[llength $loads] <= $group_size} {
+        continue
+    }
+    set loads [lsort -integer -index 1 [lsort -integer -index 2 $loads]]
+    for {set first 0} {$first < [llength $loads]} {incr first $group_size} {
+        set group [lrange $loads $first [expr {$first + $group_size - 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            incr sum_x [lindex $load 1]
+            incr sum_y [lindex $load 2]
+        }
+        new_buffer $net $group [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    }
+}
+utl::info FLW 1019 "ECO: $buffers buffers drive groups of new loads on start nets"
 
 # clock and scan: each new flop goes into the clk_core chain just ahead of
 # the nearest scan flop on an ungated leaf with room, and takes that flop's
@@ -321,71 +408,82 @@ foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     utl::info FLW 1014 "ECO: [$flop getName] ahead of [$best getName] on [$clock getName]"
 }
 
-# Fillers are lifted for the legalization and put back, under their own
-# names, wherever no new cell took their sites.
-set fillers {}
-foreach inst [$block getInsts] {
-    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
-        lappend fillers [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
-            [$inst getPlacementStatus]]
-        odb::dbInst_destroy $inst
-    }
-}
-
-# legalize the new cells alone
-foreach inst [$block getInsts] {
-    if {[info exists start([$inst getName])]} {
-        set status([$inst getName]) [$inst getPlacementStatus]
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[info exists status([$inst getName])]} {
-        $inst setPlacementStatus $status([$inst getName])
-    }
-}
-
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-foreach inst $new_cells {
-    set box [$inst getBBox]
-    lappend taken([expr {[$box yMin] / $row_height}]) [list [$box xMin] [$box xMax]]
-}
-set restored 0
-foreach filler $fillers {
-    lassign $filler name master location orient placement
-    lassign $location x y
-    set width [[$db findMaster $master] getWidth]
-    set free 1
-    foreach span [expr {[info exists taken([expr {$y / $row_height}])] ? $taken([expr {$y / $row_height}]) : {}}] {
-        lassign $span low high
-        if {$x < $high && $x + $width > $low} {
-            set free 0
-            break
+# Fillers are lifted for each legalization and put back, under their own
+# names, wherever no new cell took their sites. Only the new cells move.
+proc legalize_new {} {
+    set block $::block
+    set fillers {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+            lappend fillers [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+                [$inst getPlacementStatus]]
+            odb::dbInst_destroy $inst
         }
     }
-    if {!$free} {
-        lappend removed $name
-        continue
+    foreach inst [$block getInsts] {
+        if {[info exists ::start([$inst getName])]} {
+            set status([$inst getName]) [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        }
     }
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus $placement
-    incr restored
-}
-utl::info FLW 1015 "ECO: [expr {[llength $fillers] - $restored}] fillers under the new cells removed, $restored put back"
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[info exists status([$inst getName])]} {
+            $inst setPlacementStatus $status([$inst getName])
+        }
+    }
 
-set moved 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists start($name)] && [lindex $start($name) 0] ne [$inst getLocation]} {
-        incr moved
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    foreach inst [$block getInsts] {
+        if {![info exists ::start([$inst getName])]} {
+            set box [$inst getBBox]
+            lappend taken([expr {[$box yMin] / $row_height}]) [list [$box xMin] [$box xMax]]
+        }
+    }
+    set restored 0
+    foreach filler $fillers {
+        lassign $filler name master location orient placement
+        lassign $location x y
+        set width [[$::db findMaster $master] getWidth]
+        set row [expr {$y / $row_height}]
+        set free 1
+        foreach span [expr {[info exists taken($row)] ? $taken($row) : {}}] {
+            lassign $span low high
+            if {$x < $high && $x + $width > $low} {
+                set free 0
+                break
+            }
+        }
+        if {!$free} {
+            if {[info exists ::start($name)]} {
+                lappend ::removed $name
+            }
+            continue
+        }
+        set inst [odb::dbInst_create $block [$::db findMaster $master] $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus $placement
+        incr restored
+    }
+    utl::info FLW 1015 "ECO: [expr {[llength $fillers] - $restored}] fillers under new cells removed, $restored put back"
+    source $::env(HB_SCRIPTS)/supply_connect.tcl
+}
+
+proc check_moved {} {
+    set moved 0
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[info exists ::start($name)] && [lindex $::start($name) 0] ne [$inst getLocation]} {
+            incr moved
+        }
+    }
+    if {$moved} {
+        utl::error FLW 1016 "ECO: legalization moved $moved start cells"
     }
 }
-if {$moved} {
-    utl::error FLW 1016 "ECO: legalization moved $moved start cells"
-}
+legalize_new
+check_moved
 foreach inst $new_cells {
     foreach iterm [$inst getITerms] {
         touch [$iterm getNet]
@@ -404,45 +502,43 @@ proc unroute_touched {} {
 unroute_touched
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/6_eco1_congestion.rpt
 
-# Repair reaches only the touched nets and the new cells: every other net and
-# every start cell is set dont_touch for it.
+# Repair reaches only the new nets and cells: every start net and start cell
+# is set dont_touch for it. Start nets that took many new loads were buffered
+# above.
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators
 foreach net [$block getNets] {
-    if {![dict exists $touched [$net getName]]} {
+    if {![string match eco1_* [$net getName]]} {
         $net setDoNotTouch 1
     }
 }
 foreach inst [$block getInsts] {
-    if {[lsearch -exact $new_cells $inst] < 0} {
+    if {[info exists start([$inst getName])]} {
         $inst setDoNotTouch 1
     }
 }
-# The resizer cannot follow the incremental global routes of the nets that it
-# changes (RSZ-0074), so it works on placement estimates.
 source $::env(HB_SCRIPTS)/hold_repair.tcl
-estimate_parasitics -placement
-global_route -start_incremental -allow_congestion
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $::env(ECO1_SETUP_MARGIN_PS) -skip_pin_swap -skip_gate_cloning
 unset_dont_use [hb_hold_cells]
 repair_timing -hold -hold_margin $::env(ECO1_HOLD_MARGIN_PS)
 set_dont_use [hb_hold_cells]
 foreach inst [$block getInsts] {
-    if {[info exists start([$inst getName])]} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[info exists status([$inst getName])]} {
-        $inst setPlacementStatus $status([$inst getName])
-    }
     $inst setDoNotTouch 0
 }
 foreach net [$block getNets] {
     $net setDoNotTouch 0
 }
+foreach name $kept_insts {
+    [$block findInst $name] setDoNotTouch 1
+}
+foreach name $kept_nets {
+    [$block findNet $name] setDoNotTouch 1
+}
+
+global_route -start_incremental -allow_congestion
+legalize_new
+check_moved
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/6_eco1_congestion_repair.rpt
 
 # the ECO's endpoints at each corner
@@ -480,6 +576,7 @@ proc finish_eco {} {
             -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
     }
     filler_placement $::env(FILL_CELLS)
+    source $::env(HB_SCRIPTS)/supply_connect.tcl
     check_placement
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
     file copy -force $::env(RESULTS_DIR)/6_eco1_start.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -102,23 +102,22 @@ class Netlist:
         return {pin: net for pin, net in pins.items() if direction(self.library, master, pin) == 'input'}
 
     def source(self, net):
-        # buffers are seen through
-        while True:
-            if re.fullmatch(r"1'[hb][01]", net):
-                return ('const', net[-1])
-            if net in self.ports:
-                return ('port', net)
-            if net not in self.driver:
-                sys.exit(f'eco1_plan: net {net} has no driver')
-            name, pin = self.driver[net]
-            if name in self.sequential:
-                return ('reg', name, pin)
-            master = self.cells[name][0]
-            if master.startswith(BUFFERS):
+        # buffers are seen through up to a start register, and copied inside new logic
+        if re.fullmatch(r"1'[hb][01]", net):
+            return ('const', net[-1])
+        if net in self.ports:
+            return ('port', net)
+        if net not in self.driver:
+            sys.exit(f'eco1_plan: net {net} has no driver')
+        name, pin = self.driver[net]
+        if name in self.sequential:
+            return ('reg', name, pin)
+        if self.cells[name][0].startswith(BUFFERS):
+            inner = self.source(next(iter(self.inputs(name).values())))
+            if inner[0] != 'gate':
                 self.buffers_seen.add(name)
-                net = next(iter(self.inputs(name).values()))
-                continue
-            return ('gate', name, pin)
+                return inner
+        return ('gate', name, pin)
 
     def cone(self, name, gates, starts):
         for pin, net in self.inputs(name).items():
@@ -221,7 +220,7 @@ def main():
         handle.write(f'changed registers {len(changed)}\n')
         for name in changed:
             handle.write(f'  changed {name}\n')
-        handle.write(f'cone gates {len(gates)} (synthesis buffers seen through {buffers})\n')
+        handle.write(f'cone gates {len(gates)}, synthesis buffers among them {sum(1 for name in gates if new.cells[name][0].startswith(BUFFERS))}, seen through at start registers {buffers}\n')
         handle.write(f'cone start points {len(starting)}\n')
         handle.write(f'cone gate area {gate_area:.3f} um2\n')
         handle.write(f'new flop area {flop_area:.3f} um2\n')
