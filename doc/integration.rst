@@ -133,6 +133,23 @@ The sum is at most 167 + 18N for any p, and a time-out of 200 + 18N ring_clk
 cycles covers every block of the chain.
 
 
+Loss summary
+------------
+
+From release 1.3 on, each engine's status word (table 3) carries loss_seen
+(bit 1) and loss_channel (bits 24:16), defined in *Hatchettite-BERT
+interface*. One read of the status word tells whether any channel of that
+engine has lost pattern since the last read-and-clear of the word, and names
+the first such channel. Software that polls for loss reads the status word
+with read-and-clear. While loss_seen reads 0 it need not read the counters.
+When it reads 1, the counters of loss_channel hold the first loss, and the
+other channels' counters are read to find any further one, because the word
+names only the first. After a ring reset software reads the counters of every
+channel once, because a read-and-clear already taken by the core can clear
+the summary while its response is lost. Releases 1.0 to 1.2 read both fields
+as zero, so there software must read the counters.
+
+
 M7 reservation and LEF
 ======================
 
