@@ -233,6 +233,12 @@ and ``pass``.
        leaves the fields, which the frame with its first byte at ring_clk
        edge 4 reads, and one reset after its edge c clears them although its
        response is lost
+   * - ring reset before edge c - 1, before edge c
+     - on each engine, with loss_seen set and traffic running, rst_ring_n
+       falls a quarter clk_core period after edge c - 2 or after edge c - 1
+       of a read-and-clear. The frame at ring_clk edge 4 reads the fields
+       kept in the first case, where the core takes the access and drops
+       it, and cleared in the second
 
 The run takes about 1 s. Traffic in the reset tests comes from channels that
 receive clean segments only, so that no loss other than the planned ones

@@ -191,7 +191,7 @@
  
 --- a/tb/hb_tb_status.svh
 +++ b/tb/hb_tb_status.svh
-@@ -0,0 +1,458 @@
+@@ -0,0 +1,500 @@
 +// clk_core cycles from pushing an errored segment on an idle lane to its loss on the lop pins
 +int loss_delay [2] = '{-1, -1};
 +
@@ -540,6 +540,45 @@
 +  status_pass();
 +endtask
 +
++// A ring reset that falls in the clk_core cycle before edge c - 1 raises acc_abort at that
++// edge, so the core takes the access and then drops it. A cycle later the clear completes.
++task automatic status_ring_reset_edge(input int engine, input bit after_take);
++  longint clear_edge;
++  longint fall_edge;
++  int     channel;
++
++  status_case($sformatf("ring reset, engine %0d, rst_ring_n falling before edge %0s", engine,
++                        after_take ? "c" : "c - 1"));
++  ensure_loss_seen(engine, LOSS_CHANNEL_A);
++  channel = model_loss_channel(engine);
++  status_background(600, 2'b11);
++  wait_cycles(30);
++  wait_ring_sent();
++  ring_request(engine, TABLE_STATUS, OP_CLEAR, random_below(512), '0);
++  wait_ring_sent(1);
++  clear_edge = access_edge();
++  fall_edge = after_take ? clear_edge - 1 : clear_edge - 2;
++  while (core_cycle < fall_edge)
++    @(core_tick);
++  if (core_cycle != fall_edge)
++    fail($sformatf("bench: ring reset for edge %0d planned too late", fall_edge));
++
++  // released at a ring tick, so the first frame accepted starts at ring_clk edge 4
++  rst_ring_n = 1'b0;
++  ring_send_queue.delete();
++  repeat (3) @(ring_tick);
++  rst_ring_n = 1'b1;
++  if (request_queue[engine].size() == 0 || segment_queue[engine].size() == 0)
++    fail("the traffic ended before the ring reset");
++
++  if (after_take)
++    clear_status(engine, clear_edge);
++  ring_send_idle(2);
++  expect_fields(engine, !after_take, after_take ? 0 : channel, "in the first frame after a ring reset");
++  drain();
++  status_pass();
++endtask
++
 +task automatic test_status();
 +  int poly;
 +
@@ -649,4 +688,7 @@
 +  for (int lane = 0; lane < 2; lane++)
 +    status_rx_reset(lane);
 +  status_ring_reset();
++  for (int engine = 0; engine < 2; engine++)
++    for (int after_take = 0; after_take < 2; after_take++)
++      status_ring_reset_edge(engine, after_take);
 +endtask
