@@ -33,14 +33,16 @@ proc db_name {name} {
     string map {[ \\[ ] \\]} $name
 }
 
-# The stage's routing layers and adjustments. Only the nets that the ECO
-# changes get global routes, because the detailed router would otherwise
-# route every net of the block again.
+# The stage's routing layers and adjustments, and global routes of every net.
+# The detailed router keeps the wires of the untouched nets, but when it rips
+# one up beside a new cell it needs that net's guides and pin access, or it
+# stops with DRT-1231.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-$::env(MAX_ROUTING_LAYER)
 foreach item $::env(HB_GRT_ADJUST) {
     regexp {^(M[0-9](?:-M[0-9])?):([0-9.]+)$} $item -> layers derate
     set_global_routing_layer_adjustment $layers $derate
 }
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/6_eco1_congestion_start.rpt
 global_route -start_incremental -allow_congestion
 
 set new_cells {}
@@ -426,6 +428,7 @@ proc legalize_new {} {
             $inst setPlacementStatus LOCKED
         }
     }
+    set_placement_padding -instances [get_cells -quiet [lmap inst $::new_cells {$inst getName}]] -left 1 -right 1
     detailed_placement
     foreach inst [$block getInsts] {
         if {[info exists status([$inst getName])]} {
@@ -490,6 +493,62 @@ foreach inst $new_cells {
     }
 }
 
+# The nets of start cells beside a new cell are routed again too: the
+# detailed router finds no pin access for them once a new cell abuts, and
+# stops with DRT-1231 when it has to rip one up.
+proc touch_neighbours {} {
+    set block $::block
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set reach [expr {round($::env(ECO1_NEIGHBOUR_UM) * $::dbu)}]
+    foreach inst $::new_cells {
+        set box [$inst getBBox]
+        lappend near([expr {[$box yMin] / $row_height}]) [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+    }
+    set neighbours 0
+    foreach inst [$block getInsts] {
+        if {![info exists ::start([$inst getName])] || [regexp {^(FILLER|DECAP|TAP)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set row [expr {[$box yMin] / $row_height}]
+        if {![info exists near($row)]} {
+            continue
+        }
+        foreach span $near($row) {
+            lassign $span low high
+            if {[$box xMin] < $high && [$box xMax] > $low} {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $::touched [$net getName]]} {
+                        touch $net
+                        $iterm disconnect
+                        $iterm connect $net
+                    }
+                }
+                incr neighbours
+                break
+            }
+        }
+    }
+    utl::info FLW 1021 "ECO: nets of $neighbours start cells beside new cells routed again"
+}
+touch_neighbours
+
+# Pins that the detailed router found without access point when it ripped up
+# their untouched nets (DRT-1231) are routed again from the start.
+foreach pin $::env(ECO1_REROUTE_PINS) {
+    regexp {^(.*)/(\w+)$} $pin -> name terminal
+    set inst [$block findInst [db_name $name]]
+    if {$inst eq "NULL"} {
+        utl::error FLW 1022 "ECO: no instance for $pin"
+    }
+    set iterm [$inst findITerm $terminal]
+    set net [$iterm getNet]
+    touch $net
+    $iterm disconnect
+    $iterm connect $net
+}
+
 # touched nets lose their wires and take new global routes
 proc unroute_touched {} {
     foreach name [dict keys $::touched] {
@@ -536,9 +595,22 @@ foreach name $kept_nets {
     [$block findNet $name] setDoNotTouch 1
 }
 
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![info exists start([$inst getName])]} {
+        lappend new_cells $inst
+    }
+}
 global_route -start_incremental -allow_congestion
 legalize_new
 check_moved
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+    }
+}
+touch_neighbours
+unroute_touched
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/6_eco1_congestion_repair.rpt
 
 # the ECO's endpoints at each corner
@@ -562,18 +634,19 @@ foreach name {slow fast} {
     report_checks -path_delay min -to $endpoints -corner $name -format end -group_path_count 5
 }
 report_check_types -max_slew -max_capacitance -violators
-if {$::env(ECO1_STOP) eq "route"} {
-    orfs_write_db $::env(RESULTS_DIR)/6_eco1_groute.odb
-}
+orfs_write_db $::env(RESULTS_DIR)/6_eco1_groute.odb
 
 # fill, then the stage's result
-proc finish_eco {} {
+proc route_detail {} {
     detailed_route -output_drc $::env(REPORTS_DIR)/6_eco1_drc.rpt -or_seed $::env(OR_SEED) \
         -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+}
+
+proc finish_eco {} {
+    route_detail
     for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
         repair_antennas
-        detailed_route -output_drc $::env(REPORTS_DIR)/6_eco1_drc.rpt -or_seed $::env(OR_SEED) \
-            -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+        route_detail
     }
     filler_placement $::env(FILL_CELLS)
     source $::env(HB_SCRIPTS)/supply_connect.tcl
