@@ -638,6 +638,7 @@ orfs_write_db $::env(RESULTS_DIR)/6_eco1_groute.odb
 
 # fill, then the stage's result
 proc route_detail {} {
+    pin_access
     detailed_route -output_drc $::env(REPORTS_DIR)/6_eco1_drc.rpt -or_seed $::env(OR_SEED) \
         -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 }

@@ -72,6 +72,19 @@ otherwise. Release 1.1's figures (runs release-9 and release-10) are in the tabl
 
 ## Status
 
+**Release 1.3, ECO 1 (the loss summary in each engine's status word), is in progress on release 1.2 and not
+signed off.** Its specification (*Hatchettite-BERT interface*, status table and *Loss summary and read-and-clear*),
+plan (*Hatchettite-BERT architecture*, *ECO 1: loss summary*), review (*Hatchettite-BERT design review*, E1 to
+E18), RTL and testbench patches (eco/), the ECO's planner and apply stage, and the ECO configuration
+(signoff/hatchettite_bert_eco1.toml, with the locked eco1 limits, [frozen] and its own goals) are in place.
+The ECO configuration's lock, design, bench, coverage and mutants pass on the patched copy (lines 98.4%, branches
+96.9%), and `make xcheck` passes on the patched RTL. Trials on a copy of release-12's build (run record *ECO 1 trials
+on a copy of release 1.2's build*) reach detailed routing with no start cell moved, and the new paths have +68.8 ps
+of setup at SS and +7.1 ps of hold at FF on the global routes; but the detailed router stops after its second pass
+with DRT-1231 on pins of nets that the ECO did not touch, so no release 1.3 database exists yet and targets 1 to 4
+of release 1.3 are unmeasured (signoff/pending, row eco1). `make signoff` therefore fails in its ECO part. Release
+1.2 stays the released design. The figures below are still release-12's (commit f52d9e4).
+
 **Release 1.2 is commit f52d9e4, built and judged by run release-12**: `make signoff` on a clean clone of f52d9e4
 beside the lock (the limits file identical to the lock), from an empty build folder, 8 threads, no restart and no
 local change, ended with status 0. All twelve own checks passed, and its `signoff run` gave **SIGNOFF PASS** (30
@@ -118,9 +131,16 @@ the interface timing sheet (*Hatchettite-BERT interface timing*), the Liberty mo
 figures, scan port hold, utilization and outline, SLVT share, LEF check, Liberty model check, hold-buffer count,
 worst path inside the block), each seen to fail on a bad input.
 
-Open: nothing of release 1.2's sign-off. The weaknesses below stand.
+Open: nothing of release 1.2's sign-off. Of release 1.3: the ECO's detailed routing (DRT-1231), and with it every
+layout, timing, frozen and view target of the ECO configuration, the own checks on its database, and its release
+runs. The weaknesses below stand.
 
 Weaknesses of the bench, the checks and the flow:
+- ECO 1's status run takes edge c of a read-and-clear as exactly the fourth clk_core edge after the ring request;
+  the fifth, which the interface allows when the request synchronizer resolves late, never occurs in zero-delay
+  simulation. Mutant draws with seeds 2 and 3 left survivors in release 1.2's logic (seed 2 under the bar of 26 of
+  30); the default draw, which sign-off uses, passes. The draws put one mutant in the new logic, so the new logic's
+  tests were judged by 18 hand-made mutations, all caught.
 - One mutant survives, the core-side copy condition of the held ring access (rtl/hb_ring_handshake.sv line 179).
   Inverted, it changes the copy only while acc_valid is low, where nothing reads it, and the ring node holds its
   access word from before the request until the response, so no port or macro pin differs in zero-delay
@@ -164,7 +184,10 @@ Verilog 13, Python 3.11, rumur for `make model`, and ImageMagick's `convert` for
 |---|---|
 | `.ci/run` | the test command: `make ci-function` and `make ci-flow` side by side |
 | `make ci` | lock, model tests, golden-vector check, four-state simulation, unit tests, signoff's design, bench, coverage and mutants, and beside them the flow through detailed placement with its flow and floorplan checks and `signoff run --early` on the placed database |
-| `make signoff` | the whole flow to GDS (`make finish`), the hand-off views (`make views`), every own check on the final database, and `signoff run` in both modes; an own check that fails must stand in signoff/pending |
+| `make signoff` | the whole flow to GDS (`make finish`), the hand-off views (`make views`), every own check on the final database, and `signoff run` in both modes; then the same for ECO 1 (`make eco1-signoff`); an own check that fails must stand in signoff/pending |
+| `make eco1-src`, `make eco1-synth` | release 1.2's sources with the patches of eco/ applied in build/eco1/src, and their synthesis by the project's script (the ECO's netlist) |
+| `make eco1`, `make eco1-views`, `make eco1-own-checks`, `make eco1-signoff`, `make eco1-handoff` | ECO 1 on release 1.2's final database (flow variant eco1), its views in build/eco1/views, the own checks on it, `signoff run` of signoff/hatchettite_bert_eco1.toml, and its views into handoff/release-1.3 |
+| `make function-eco1` | the ECO configuration's lock, design, bench, coverage and mutants on the patched copy; part of CI |
 | `make bench`, `make bench-one TEST=ring` | the top-level testbench, as design.json lists its runs |
 | `make unit` | the unit testbenches of the engine, analyzer and periphery |
 | `make model`, `make model-test`, `make cases` | Murphi models of the table ordering, the Python model's tests, the golden vectors |
@@ -214,6 +237,7 @@ views, own checks and `signoff run`), beside other runs.
 | model/ | the Python reference model, its tests and the Murphi models |
 | constraints/ | the SDC of both modes |
 | flow/ | ORFS settings and the project's hooks |
+| eco/ | ECO 1 (release 1.3): patches of the RTL, the testbench and design.json against release 1.2, and the ECO's planner and scripts |
 | signoff/ | the sign-off configuration and the locked limits |
 | doc/ | specification, interface, review table, verification plan, integration notes |
 | runs/ | the runs table and the records of runs that decided something |
