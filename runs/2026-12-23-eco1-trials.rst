@@ -100,8 +100,17 @@ Trials
    * - eco1-t15
      - the same stop after the second pass (403 violations), now on
        u_rx_lane1.u_fifo.entry_q[7][36]$_DFFE_PP_/SE, another untouched net
-     - t16 adds that pin and runs the router's pin access over the block
+     - t16 adds that pin and runs the router's pin access (``pin_access``)
        ahead of detailed routing
+   * - eco1-t16
+     - the router converges: 4,204, 402, 325, 12 and 0 violations in five
+       passes (24 min 54 s), and check_antennas finds no violation. The
+       filler placer then places 88,410 fillers over the 87,660 that had been
+       put back (overlap check failed, DPL-0033), and the stage stops before
+       writing its database
+     - the routed database is written before the fill, and the rows are
+       filled afresh after remove_fillers; eco1-t17 with this change was
+       started but not finished
 
 Figures of the apply stage in eco1-t15, before detailed routing: 347 cells
 created (327 gates and 20 flops), 136 cells of the old cones removed, 139 new
@@ -129,6 +138,8 @@ passes lock, design and bench.
 State
 -----
 
-No trial has yet written release 1.3's final database, so targets 1 to 4 of
-release 1.3 are not measured, and none of the ECO configuration's layout,
-timing or frozen checks has run on an ECO database.
+Detailed routing of the ECO converges from eco1-t16 on, but no trial has yet
+written release 1.3's final database, so targets 1 to 4 of release 1.3 are
+not measured, and none of the ECO configuration's layout, timing or frozen
+checks has run on an ECO database. The fill change after eco1-t16 is
+untested.

@@ -277,14 +277,23 @@ one corner a session. Area is the core.
      -
      -
      - 136.836 x 205.200 (frozen)
-   * - eco1-t12 to eco1-t16, ECO 1 detailed routing
-     - 431441d to the commit of this row (the router's DRT-1231 stops)
+   * - eco1-t12 to eco1-t15, ECO 1 detailed routing
+     - 431441d to 0ba690b
      - detailed routing, stopped each time after the second pass by DRT-1231 on a pin of an untouched net
      - as eco1-t11
      -
      - as eco1-t11
      -
      - 3,038 to 4,179 after the first pass, 401 to 431 after the second
+     - 136.836 x 205.200 (frozen)
+   * - eco1-t16, ECO 1 with the router's pin access first
+     - 40dad3b
+     - detailed routing converged, no antenna violation; the fill then overlapped the fillers put back (DPL-0033) and no database was written
+     - as eco1-t11
+     -
+     - as eco1-t11
+     -
+     - 0 after the fifth pass
      - 136.836 x 205.200 (frozen)
 
 Records:
@@ -309,7 +318,7 @@ Records:
 * `Release-10, the clean run of release 1.1 <2026-12-22-release-10.rst>`_
 * `Release 1.2 at global route: the hold buffers' cause and the SRAM clocks (census-1.1, r12-a, r12-b, r12-c) <2026-12-22-release-12-global-route.rst>`_
 * `Release 1.2, the inner ECO and the release runs (r12-e, release-11, release-12) <2026-12-23-release-1.2.rst>`_
-* `ECO 1 trials on a copy of release 1.2's build (eco1-t1 to eco1-t16) <2026-12-23-eco1-trials.rst>`_
+* `ECO 1 trials on a copy of release 1.2's build (eco1-t1 to eco1-t17) <2026-12-23-eco1-trials.rst>`_
 
 ``signoff.csv`` is written by ``signoff run --record`` (run r12-c's, on its
 final database with its views in handoff/; release-7's, release-8's and

@@ -649,6 +649,11 @@ proc finish_eco {} {
         repair_antennas
         route_detail
     }
+    orfs_write_db $::env(RESULTS_DIR)/6_eco1_route.odb
+
+    # The filler placer takes the fillers that were put back for free sites
+    # (87,981 overlaps in run eco1-t16), so the rows are filled afresh.
+    remove_fillers
     filler_placement $::env(FILL_CELLS)
     source $::env(HB_SCRIPTS)/supply_connect.tcl
     check_placement

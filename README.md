@@ -80,9 +80,11 @@ E18), RTL and testbench patches (eco/), the ECO's planner and apply stage, and t
 The ECO configuration's lock, design, bench, coverage and mutants pass on the patched copy (lines 98.4%, branches
 96.9%), and `make xcheck` passes on the patched RTL. Trials on a copy of release-12's build (run record *ECO 1 trials
 on a copy of release 1.2's build*) reach detailed routing with no start cell moved, and the new paths have +68.8 ps
-of setup at SS and +7.1 ps of hold at FF on the global routes; but the detailed router stops after its second pass
-with DRT-1231 on pins of nets that the ECO did not touch, so no release 1.3 database exists yet and targets 1 to 4
-of release 1.3 are unmeasured (signoff/pending, row eco1). `make signoff` therefore fails in its ECO part. Release
+of setup at SS and +7.1 ps of hold at FF on the global routes. The detailed router first stopped after its second
+pass with DRT-1231 on pins of nets that the ECO did not touch; with the router's pin access run first and those two
+nets routed again (eco1-t16) it converged to no violation and no antenna violation, but the fill that followed
+overlapped the fillers put back and the stage wrote no database. The fix (fill afresh) is committed and untested,
+so no release 1.3 database exists yet and targets 1 to 4 of release 1.3 are unmeasured (signoff/pending, row eco1). `make signoff` therefore fails in its ECO part. Release
 1.2 stays the released design. The figures below are still release-12's (commit f52d9e4).
 
 **Release 1.2 is commit f52d9e4, built and judged by run release-12**: `make signoff` on a clean clone of f52d9e4
@@ -131,7 +133,7 @@ the interface timing sheet (*Hatchettite-BERT interface timing*), the Liberty mo
 figures, scan port hold, utilization and outline, SLVT share, LEF check, Liberty model check, hold-buffer count,
 worst path inside the block), each seen to fail on a bad input.
 
-Open: nothing of release 1.2's sign-off. Of release 1.3: the ECO's detailed routing (DRT-1231), and with it every
+Open: nothing of release 1.2's sign-off. Of release 1.3: the ECO's fill and final database, and with it every
 layout, timing, frozen and view target of the ECO configuration, the own checks on its database, and its release
 runs. The weaknesses below stand.
 
