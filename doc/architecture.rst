@@ -1060,10 +1060,18 @@ steps:
    cell is set dont_touch, so slew, capacitance, setup and hold (13 ps at FF
    on the global routes, as in the flow) are repaired on the touched nets
    and the new cells alone, with the flow's hold cells.
+#. Two pins on which the detailed router found no access point once it had
+   ripped up their untouched nets (DRT-1231) have their nets routed again,
+   and the router's pin access runs ahead of detailed routing. Every clock
+   net that the ECO does not touch is handed to the router as a FIXED wire
+   and written back as ROUTED after it, and the stage stops if any such net
+   changed, so that the router cannot move the clock trees' trunks.
 #. Detailed routing routes the touched and new nets, antennas are repaired,
-   and the gaps are filled. The final stage of the flow writes release 1.3's
-   final database and GDS beside release 1.2's without its inner and hold
-   ECOs, which would act on paths that the ECO did not touch.
+   and the rows are filled afresh. The final stage of the flow writes release
+   1.3's final database and GDS beside release 1.2's with release 1.2's inner
+   ECO (threshold swaps on clk_core paths inside the block under 55 ps of
+   setup at SS, each kept only where hold at FF stays at 8 ps or more), which
+   after routing reaches only the ECO's new paths, and without the hold ECO.
 
 Plan estimates
 --------------

@@ -59,7 +59,7 @@ eco1: finish eco1-plan
 	  openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS) eco/scripts/eco1_leaves.tcl > $(ECO1_DIR)/leaves.log 2>&1
 	$(call hb_orfs,eco1) run RUN_SCRIPT=$(abspath eco/scripts/eco1_apply.tcl) RUN_LOG_NAME_STEM=6_eco1 \
 	  ECO1_PLAN=$(abspath $(ECO1_DIR))/plan.tcl ECO1_LEAVES=$(abspath $(ECO1_DIR))/leaves.txt \
-	  ECO1_LEAF_SLEW_PS=55 ECO1_LEAF_SINKS=2 ECO1_BRANCH_LOADS=6 ECO1_FAR_UM=15 ECO1_HOLD_MARGIN_PS=13 ECO1_SETUP_MARGIN_PS=60 ECO1_NEIGHBOUR_UM=0.3 'ECO1_REROUTE_PINS=u_engine0.u_ana_pipe.a1_data[40]$$_DFF_P_/SI u_rx_lane1.u_fifo.entry_q[7][36]$$_DFFE_PP_/SE' \
+	  ECO1_LEAF_SLEW_PS=55 ECO1_LEAF_SINKS=2 ECO1_BRANCH_LOADS=6 ECO1_FAR_UM=15 ECO1_HOLD_MARGIN_PS=13 ECO1_SETUP_MARGIN_PS=60 'ECO1_REROUTE_PINS=u_engine0.u_ana_pipe.a1_data[40]$$_DFF_P_/SI u_rx_lane1.u_fifo.entry_q[7][36]$$_DFFE_PP_/SE' \
 	  ECO1_STOP=$(ECO1_STOP)
 	$(call hb_orfs,eco1) do-6_report do-gds PRE_FINAL_REPORT_TCL=$(abspath eco/scripts/eco1_final.tcl)
 
@@ -74,7 +74,7 @@ ECO1_CHECK_SETTINGS = ODB=$(ECO1_FINAL) REPORT_ODB=$(ECO1_FINAL) NETLIST=$(ECO1_
 ECO1_SIGNOFF_CONFIG = signoff/hatchettite_bert_eco1.toml
 ECO1_SIGNOFF_OUT ?= build/signoff/eco1
 
-.PHONY: eco1-views eco1-own-checks eco1-signoff-run eco1-signoff eco1-handoff
+.PHONY: eco1-views eco1-own-checks eco1-interface-check eco1-signoff-run eco1-signoff eco1-handoff
 
 eco1-views: eco1
 	$(MAKE) --no-print-directory views VIEWS_BUILD=$(ECO1_VIEWS) VIEWS_ODB=$(ECO1_FINAL)
@@ -83,7 +83,7 @@ eco1-views: eco1
 eco1-own-checks: eco1-views
 	@mkdir -p $(ECO1_DIR)/signoff
 	@: > $(ECO1_DIR)/signoff/own-checks.txt; status=0; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) eco1-interface-check; do \
 	  if $(MAKE) --no-print-directory -k $$check $(ECO1_CHECK_SETTINGS) > $(ECO1_DIR)/signoff/$$check.log 2>&1; then \
 	    result="passed"; \
 	  elif grep -q "^eco1-$$check " signoff/pending; then \
@@ -94,6 +94,22 @@ eco1-own-checks: eco1-views
 	  echo "eco1-$$check $$result" | tee -a $(ECO1_DIR)/signoff/own-checks.txt; \
 	done; \
 	exit $$status
+
+# lane figures and alarm and ring pin slews against release 1.2's, both
+# measured here on the two final databases
+ECO1_BASE_REPORTS = $(ECO1_DIR)/base_reports
+eco1-interface-check:
+	@test -r $(ECO1_FINAL) || { echo "eco1-interface-check: $(ECO1_FINAL) is not built"; exit 1; }
+	@test -r $(ECO1_START)/6_final.odb || { echo "eco1-interface-check: release 1.2's final database is not built"; exit 1; }
+	@status=0; \
+	$(MAKE) --no-print-directory lane-report interface-func REPORT_ODB=$(ECO1_START)/6_final.odb \
+	  REPORTS_BUILD=$(ECO1_BASE_REPORTS) LANE_REPORT_DIR=$(ECO1_BASE_REPORTS) > $(ECO1_DIR)/base_reports.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory lane-report interface-func REPORT_ODB=$(ECO1_FINAL) \
+	  REPORTS_BUILD=$(ECO1_DIR)/reports LANE_REPORT_DIR=$(ECO1_DIR)/reports > $(ECO1_DIR)/reports.log 2>&1 || status=1; \
+	[ $$status -eq 0 ] || { echo "eco1-interface-check: a lane or interface report failed, see $(ECO1_DIR)/base_reports.log and reports.log"; exit 1; }; \
+	python3 eco/scripts/eco1_interface_compare.py \
+	  --base-lanes $(ECO1_BASE_REPORTS)/hatchettite_bert_lanes_%s.txt --new-lanes $(ECO1_DIR)/reports/hatchettite_bert_lanes_%s.txt \
+	  --base-interface $(ECO1_BASE_REPORTS)/interface_%s_func.txt --new-interface $(ECO1_DIR)/reports/interface_%s_func.txt
 
 eco1-signoff-run: eco1
 	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_OUT)

@@ -109,8 +109,48 @@ Trials
        put back (overlap check failed, DPL-0033), and the stage stops before
        writing its database
      - the routed database is written before the fill, and the rows are
-       filled afresh after remove_fillers; eco1-t17 with this change was
-       started but not finished
+       filled afresh after remove_fillers
+   * - eco1-t17
+     - stopped by the end of a session in the router's pin access
+     - none
+   * - eco1-t18
+     - the t16 settings with the fill afresh: the router converges the same
+       way (4,204, 402, 325, 12, 0), 88,410 fillers, and the stage writes
+       release 1.3's database. Its final stage without an inner ECO leaves
+       the worst clk_core path inside the block at +40.8 ps at SS
+       (u_ring_access.table_index[0] to loss_channel[10]), under release
+       1.1's +46.3 ps
+     - the final stage runs release 1.2's inner ECO (4 cells to LVT, +56.5
+       ps); sign-off then fails only nets_rerouted, 1,473 against 1,300
+   * - eco1-t19
+     - the nets of the 272 start cells beside new cells (t14's change) are
+       no longer routed again: the router converges in five passes (3,311,
+       401, 365, 5, 0). nets_rerouted 999, but the clock pin slew of the
+       untouched leaf of ``u_engine0.u_gen_pipe.slot_state[0]`` rises from
+       59.98 to 60.007 ps at TT, over sign-off's 60 ps. The router had
+       rerouted 42 clock nets that the ECO did not touch, among them
+       clk_core's root (clknet_0_clk_core_regs) and ring_clk's root
+       (clknet_0_ring_clk, which moved ring_clk's whole tree 2.4 ps later at
+       SS)
+     - the clock nets that the ECO does not touch are written as FIXED
+       wires for the detailed router and back to ROUTED after it, and the
+       stage stops if any of them changed
+   * - eco1-t20
+     - 696 clock nets fixed; the router converges in five passes (3,053,
+       152, 110, 5, 0) and leaves every one of them as it was. The leaf of
+       ``slot_state[0]`` still rises, to 60.013 ps at TT: its own wire and
+       every clock wire above it are release 1.2's, so what moved it are
+       signal wires that the router moved beside them (coupling in the
+       extraction)
+     - every net that the ECO does not touch, signal nets too, is fixed for
+       the detailed router in the same way
+   * - eco1-t21
+     - 52,947 untouched nets fixed: the router passes 3,034, 133, 83, 44, 38,
+       37 and 37 violations and stops converging, since it can no longer
+       move the wires it conflicts with; the run was stopped after the
+       seventh pass
+     - the apply stage keeps t20's setting (clock nets fixed); the clock pin
+       slew miss stands in signoff/pending
 
 Figures of the apply stage in eco1-t15, before detailed routing: 347 cells
 created (327 gates and 20 flops), 136 cells of the old cones removed, 139 new
@@ -135,11 +175,89 @@ mutants 30 of 30 and 19 of 20 in control logic, the one survivor being
 release 1.2's in ``hb_ring_handshake``). Release 1.2's configuration still
 passes lock, design and bench.
 
+Release 1.3's database from eco1-t20
+-------------------------------------
+
+The apply stage of eco1-t20 is the one that make runs (eco/scripts/eco1_apply.tcl,
+its net selection since moved into a procedure, with the same nets), and its
+final stage runs release 1.2's inner ECO (eco/scripts/eco1_final.tcl, 4 cells
+to LVT). On its final database: ``signoff run`` of the ECO configuration
+passed every check but clocks (and rebuilt and record, which wanted the views
+and record that are now committed), with frozen 7 of 7 (136 removed cells and
+20 added flops listed under except), equiv, rtl, bench, coverage (lines
+98.4%, branches 96.9%), mutants (30 of 30, 19 of 20), gatesim, slack, drc
+and lvs. Eleven of the twelve own checks and ``make eco1-interface-check``
+pass; views-liberty-check fails on ring_out setup at SS (model 4113.6 ps,
+flat 4119.1 ps, 5.5 ps apart against 5). Goals: cells_moved 0, cells_added
+426 (760), nets_rerouted 880 (1,300), cell area 7,087.5 um2 (7,284.4; 32.8
+um2 added against the estimated 40.6), 136 cells removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (release-12)
+     - release 1.3 (eco1-t20)
+   * - setup at SS / FF, mode func (signoff)
+     - +3.2 / +11.0 ps
+     - +3.0 / +11.0 ps
+   * - hold at SS / FF (signoff)
+     - +17.2 / +7.5 ps
+     - +18.1 / +6.5 ps
+   * - worst clk_core path inside the block at SS
+     - +69.0 ps
+     - +61.7 ps (+40.8 before the inner ECO, in eco1-t18)
+   * - RX capture setup / hold at SS, worst of both lanes
+     - +152.7 / +102.2 ps
+     - +152.8 / +102.2 ps (no pin more than 0.2 ps worse)
+   * - TX setup / hold at SS, tx0 and tx1
+     - +3.4, +3.2 / +25.3, +30.9 ps
+     - +3.4, +3.0 / +25.3, +30.9 ps
+   * - TX pins after tx_fclk at SS (tx0, tx1)
+     - -21.3 to +31.4, -18.9 to +37.1 ps
+     - -21.2 to +31.4, -18.9 to +37.1 ps
+   * - clock pin slew at TT, leaf of slot_state[0] (untouched)
+     - 59.98 ps
+     - 60.01 ps (sign-off: 60.013, over 60)
+   * - clock pin slew at TT, the ten leaves that took new flops
+     - 26.2 to 48.5 ps
+     - 29.8 to 54.9 ps (leaf 13: 35.6 to 53.0, leaf 20: 48.5 to 54.9)
+   * - lop0 / lop1 / ring_out pin slew at SS
+     - 102.7 / 140.0 / 100.5 ps
+     - 102.7 / 140.0 / 100.5 ps
+   * - ring_clk insertion at SS (min, mean, max)
+     - 114.2, 130.2, 146.6 ps
+     - 116.5, 132.7, 149.2 ps
+   * - power (signoff, TT)
+     - 176.99 mW
+     - 177.04 mW
+   * - static IR drop, worst rail
+     - 1.64%
+     - 1.64%
+   * - cell area
+     - 7,054.7 um2
+     - 7,087.5 um2
+   * - wire length
+     - 477,558 um
+     - 485,495 um
+   * - hold buffers
+     - 1,390
+     - 1,390
+
+The per-lane and slew rows come from ``make eco1-interface-check``, which
+measured both databases in the same build; it was seen to fail on a copy of
+release 1.2's lane report with one TX pin's setup 2.1 ps lower and on an
+interface report with lop1's slew 0.1 ps higher, and on a missing report.
+The clock pin slews at TT come from eco/scripts/eco1_leaves.tcl on each
+final database.
+
 State
 -----
 
-Detailed routing of the ECO converges from eco1-t16 on, but no trial has yet
-written release 1.3's final database, so targets 1 to 4 of release 1.3 are
-not measured, and none of the ECO configuration's layout, timing or frozen
-checks has run on an ECO database. The fill change after eco1-t16 is
-untested.
+Release 1.3 is not signed off. Its database misses sign-off's clock pin
+slew by 0.013 ps on an untouched leaf, its Liberty model misses the flat
+timing of ring_out setup by 0.5 ps over the check's bound, its SDC views
+name other reference registers than release 1.2's, and its LEF differs in
+the comment line that names its database (signoff/pending, rows eco1-clocks,
+eco1-views-liberty-check, eco1-sdc-views and eco1-lef-bytes). No release run
+of release 1.3 was made.

@@ -295,6 +295,24 @@ one corner a session. Area is the core.
      -
      - 0 after the fifth pass
      - 136.836 x 205.200 (frozen)
+   * - eco1-t18 to eco1-t20, ECO 1 to a final database
+     - d68d32d and the changes of the next commit (t18: fill afresh; t19: no rerouting beside new cells; t20: untouched clock nets fixed for the router)
+     - final database, GDS, views, own checks and sign-off of the ECO configuration; t20: every check but clocks passes (60.013 ps on an untouched leaf at TT), views-liberty-check fails by 0.5 ps, nets_rerouted 880
+     - +3.0 (signoff, TX at SS); +61.7 inside the block at SS after the inner ECO
+     -
+     - +6.5 at FF (signoff); 1,390 hold buffers
+     - 0
+     - 0 after the fifth pass
+     - 136.836 x 205.200 (frozen)
+   * - eco1-t21, every untouched net fixed for the router
+     - as eco1-t20
+     - detailed routing stopped converging (37 violations after seven passes) and was stopped
+     - as eco1-t20 at global route
+     -
+     -
+     -
+     - 37 after the seventh pass
+     - 136.836 x 205.200 (frozen)
 
 Records:
 
@@ -318,12 +336,14 @@ Records:
 * `Release-10, the clean run of release 1.1 <2026-12-22-release-10.rst>`_
 * `Release 1.2 at global route: the hold buffers' cause and the SRAM clocks (census-1.1, r12-a, r12-b, r12-c) <2026-12-22-release-12-global-route.rst>`_
 * `Release 1.2, the inner ECO and the release runs (r12-e, release-11, release-12) <2026-12-23-release-1.2.rst>`_
-* `ECO 1 trials on a copy of release 1.2's build (eco1-t1 to eco1-t17) <2026-12-23-eco1-trials.rst>`_
+* `ECO 1 trials on a copy of release 1.2's build (eco1-t1 to eco1-t21) <2026-12-23-eco1-trials.rst>`_
 
 ``signoff.csv`` is written by ``signoff run --record`` (run r12-c's, on its
 final database with its views in handoff/; release-7's, release-8's and
 release-9's runs had written the file before it); the sign-off's record check
-compares later runs with it, and release-11 and release-12 matched it.
+compares later runs with it, and release-11 and release-12 matched it. Its
+rows for hatchettite_bert_eco1 were written by ``signoff run --record`` of
+the ECO configuration on eco1-t20's final database.
 
 ``layout_place_row12.png`` is the placement density of run place-2 with the
 macros of both engines, ``layout_grt_row12.png`` the global-routed block of run

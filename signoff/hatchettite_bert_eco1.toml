@@ -11,6 +11,37 @@ gds = "build/flow/results/asap7/hatchettite_bert/eco1/6_final.gds"
 start = "build/flow/results/asap7/hatchettite_bert/row12/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "ECO 1 adds the loss summary to release 1.2's routed layout, and every start cell, pin and clock buffer stays where it was"
+# clock_tree: the 20 flops of the loss summary, each on an existing clk_core
+# leaf. placement: the 109 gates of the old fan-in cones of the ten changed
+# rsp_rdata registers that the ECO's logic replaced, and the 27 placement
+# buffers that drove only them, removed once dead (names as the frozen check
+# printed them in runs eco1-t18 to t20)
+except = [
+    "u_ring_access.loss_channel*", "u_ring_access.loss_seen*",
+    "_78278_", "_78279_", "_78280_", "_78281_", "_78282_", "_78283_",
+    "_78284_", "_78285_", "_78286_", "_78287_", "_78288_", "_78289_",
+    "_78290_", "_78291_", "_78292_", "_78293_", "_78294_", "_78295_",
+    "_78296_", "_78297_", "_78298_", "_78299_", "_78300_", "_78301_",
+    "_78302_", "_78303_", "_78304_", "_78305_", "_78306_", "_78307_",
+    "_78308_", "_78309_", "_78310_", "_78311_", "_78312_", "_78313_",
+    "_78314_", "_78315_", "_78316_", "_78317_", "_78318_", "_78319_",
+    "_78320_", "_78321_", "_78322_", "_78323_", "_78324_", "_78325_",
+    "_78326_", "_78327_", "_78328_", "_78329_", "_78330_", "_78331_",
+    "_78332_", "_78333_", "_78334_", "_78335_", "_78336_", "_78337_",
+    "_78338_", "_78339_", "_78340_", "_78341_", "_78342_", "_78343_",
+    "_78344_", "_78345_", "_78346_", "_78347_", "_78348_", "_78349_",
+    "_78350_", "_78351_", "_78352_", "_78353_", "_78354_", "_78355_",
+    "_78356_", "_78357_", "_78358_", "_78359_", "_78361_", "_78362_",
+    "_78364_", "_78365_", "_78366_", "_78367_", "_78368_", "_78369_",
+    "_78370_", "_78371_", "_78372_", "_78373_", "_78374_", "_78375_",
+    "_78376_", "_78377_", "_78378_", "_83543_", "_83544_", "_83545_",
+    "_83546_", "_83547_", "_83548_", "_83549_", "_83550_", "_83551_",
+    "_83552_", "place15429", "place15432", "place15433", "place15434", "place15435",
+    "place15436", "place15464", "place15599", "place15604", "place15605", "place15606",
+    "place15607", "place15608", "place15942", "place15943", "place15944", "place15945",
+    "place15946", "place15947", "place15948", "place15949", "place15950", "place15951",
+    "place16162", "place16163", "place16164", "place16165",
+]
 
 # the ECO moves no start cell
 [[goal]]

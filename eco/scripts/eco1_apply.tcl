@@ -493,47 +493,6 @@ foreach inst $new_cells {
     }
 }
 
-# The nets of start cells beside a new cell are routed again too: the
-# detailed router finds no pin access for them once a new cell abuts, and
-# stops with DRT-1231 when it has to rip one up.
-proc touch_neighbours {} {
-    set block $::block
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    set reach [expr {round($::env(ECO1_NEIGHBOUR_UM) * $::dbu)}]
-    foreach inst $::new_cells {
-        set box [$inst getBBox]
-        lappend near([expr {[$box yMin] / $row_height}]) [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
-    }
-    set neighbours 0
-    foreach inst [$block getInsts] {
-        if {![info exists ::start([$inst getName])] || [regexp {^(FILLER|DECAP|TAP)} [[$inst getMaster] getName]]} {
-            continue
-        }
-        set box [$inst getBBox]
-        set row [expr {[$box yMin] / $row_height}]
-        if {![info exists near($row)]} {
-            continue
-        }
-        foreach span $near($row) {
-            lassign $span low high
-            if {[$box xMin] < $high && [$box xMax] > $low} {
-                foreach iterm [$inst getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $::touched [$net getName]]} {
-                        touch $net
-                        $iterm disconnect
-                        $iterm connect $net
-                    }
-                }
-                incr neighbours
-                break
-            }
-        }
-    }
-    utl::info FLW 1021 "ECO: nets of $neighbours start cells beside new cells routed again"
-}
-touch_neighbours
-
 # Pins that the detailed router found without access point when it ripped up
 # their untouched nets (DRT-1231) are routed again from the start.
 foreach pin $::env(ECO1_REROUTE_PINS) {
@@ -609,7 +568,6 @@ foreach inst $new_cells {
         touch [$iterm getNet]
     }
 }
-touch_neighbours
 unroute_touched
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/6_eco1_congestion_repair.rpt
 
@@ -643,11 +601,146 @@ proc route_detail {} {
         -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 }
 
+proc wire_ops {wire} {
+    set ops {}
+    for {set i 0} {$i < [$wire length]} {incr i} {
+        lappend ops [list [$wire getOpcode $i] [$wire getData $i]]
+    }
+    return $ops
+}
+
+# the wire of a net written again op for op, each path with the given type
+proc recode_wire {net type} {
+    set wire [$net getWire]
+    set before [wire_ops $wire]
+    set dec [odb::dbWireDecoder]
+    $dec begin $wire
+    set steps {}
+    while {[set op [$dec next]] != $odb::dbWireDecoder_END_DECODE} {
+        set id [$dec getJunctionId]
+        switch -- $op \
+            $odb::dbWireDecoder_PATH {
+                set rule [expr {[$dec peek] == $odb::dbWireDecoder_RULE}]
+                lappend steps [list path [$dec getLayer] $rule]
+            } $odb::dbWireDecoder_JUNCTION {
+                set rule [expr {[$dec peek] == $odb::dbWireDecoder_RULE}]
+                lappend steps [list junction [$dec getJunctionValue] $rule]
+            } $odb::dbWireDecoder_SHORT {
+                lappend steps [list short [$dec getJunctionValue] [$dec getLayer]]
+            } $odb::dbWireDecoder_VWIRE {
+                lappend steps [list vwire [$dec getJunctionValue] [$dec getLayer]]
+            } $odb::dbWireDecoder_POINT {
+                lappend steps [list point $id {*}[$dec getPoint]]
+            } $odb::dbWireDecoder_POINT_EXT {
+                lappend steps [list point_ext $id {*}[$dec getPoint_ext]]
+            } $odb::dbWireDecoder_VIA {
+                lappend steps [list via $id [$dec getVia]]
+            } $odb::dbWireDecoder_TECH_VIA {
+                lappend steps [list tech_via $id [$dec getTechVia]]
+            } $odb::dbWireDecoder_RECT {
+                # four entries from the opcode on, as the encoder writes them
+                set raw [expr {$id}]
+                lappend steps [list rect {*}[lmap j {0 1 2 3} {lindex $before [expr {$raw + $j}] 1}]]
+            } $odb::dbWireDecoder_ITERM {
+                lappend steps [list iterm [$dec getITerm]]
+            } $odb::dbWireDecoder_BTERM {
+                lappend steps [list bterm [$dec getBTerm]]
+            } $odb::dbWireDecoder_RULE {
+                lappend steps [list rule [$dec getRule]]
+            } default {
+                error "recode_wire: opcode $op of [$net getName] not handled"
+            }
+    }
+    set enc [odb::dbWireEncoder]
+    $enc begin $wire
+    set ids [dict create]
+    set pending {}
+    for {set k 0} {$k < [llength $steps]} {incr k} {
+        set step [lindex $steps $k]
+        set next [lindex $steps [expr {$k + 1}]]
+        switch -- [lindex $step 0] {
+            path {
+                if {[lindex $step 2]} {
+                    $enc newPath [lindex $step 1] $type [lindex $next 1]
+                    incr k
+                } else {
+                    $enc newPath [lindex $step 1] $type
+                }
+            }
+            junction {
+                set jct [dict get $ids [lindex $step 1]]
+                if {[lindex $step 2]} {
+                    $enc newPath $jct $type [lindex $next 1]
+                    incr k
+                } else {
+                    $enc newPath $jct $type
+                }
+            }
+            short { $enc newPathShort [dict get $ids [lindex $step 1]] [lindex $step 2] $type }
+            vwire { $enc newPathVirtualWire [dict get $ids [lindex $step 1]] [lindex $step 2] $type }
+            point { dict set ids [lindex $step 1] [$enc addPoint [lindex $step 2] [lindex $step 3]] }
+            point_ext { dict set ids [lindex $step 1] [$enc addPoint [lindex $step 2] [lindex $step 3] [lindex $step 4]] }
+            via { dict set ids [lindex $step 1] [$enc addVia [lindex $step 2]] }
+            tech_via { dict set ids [lindex $step 1] [$enc addTechVia [lindex $step 2]] }
+            rect { $enc addRect {*}[lrange $step 1 4] }
+            iterm { $enc addITerm [lindex $step 1] }
+            bterm { $enc addBTerm [lindex $step 1] }
+            rule { error "recode_wire: a rule of [$net getName] not after a path" }
+        }
+    }
+    $enc end
+    set after [wire_ops $wire]
+    if {[llength $before] != [llength $after]} {
+        error "recode_wire: [$net getName] has [llength $after] ops, had [llength $before]"
+    }
+    foreach a $before b $after {
+        if {([lindex $a 0] & 0x1F) != ([lindex $b 0] & 0x1F) || [lindex $a 1] != [lindex $b 1]} {
+            error "recode_wire: [$net getName] differs after recoding ($a, $b)"
+        }
+    }
+}
+
+# The clock nets that the ECO does not touch are FIXED for the detailed
+# router, which in eco1-t19 rerouted clk_core's root and ring_clk's root.
+proc kept_nets {} {
+    set nets {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && ![dict exists $::touched [$net getName]]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+proc fix_nets {type} {
+    set count 0
+    foreach net $::kept {
+        recode_wire $net $type
+        incr count
+    }
+    return $count
+}
+
 proc finish_eco {} {
+    set ::kept [kept_nets]
+    foreach net $::kept {
+        set ::kept_wires([$net getName]) [wire_ops [$net getWire]]
+    }
+    utl::info FLW 1023 "ECO: [fix_nets FIXED] untouched clock nets fixed for detailed routing"
     route_detail
     for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
         repair_antennas
         route_detail
+    }
+    fix_nets ROUTED
+    set changed 0
+    foreach net $::kept {
+        if {[wire_ops [$net getWire]] ne $::kept_wires([$net getName])} {
+            incr changed
+        }
+    }
+    if {$changed} {
+        utl::error FLW 1024 "ECO: $changed untouched clock nets changed in detailed routing"
     }
     orfs_write_db $::env(RESULTS_DIR)/6_eco1_route.odb
 

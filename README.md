@@ -73,19 +73,25 @@ otherwise. Release 1.1's figures (runs release-9 and release-10) are in the tabl
 ## Status
 
 **Release 1.3, ECO 1 (the loss summary in each engine's status word), is in progress on release 1.2 and not
-signed off.** Its specification (*Hatchettite-BERT interface*, status table and *Loss summary and read-and-clear*),
-plan (*Hatchettite-BERT architecture*, *ECO 1: loss summary*), review (*Hatchettite-BERT design review*, E1 to
-E18), RTL and testbench patches (eco/), the ECO's planner and apply stage, and the ECO configuration
-(signoff/hatchettite_bert_eco1.toml, with the locked eco1 limits, [frozen] and its own goals) are in place.
-The ECO configuration's lock, design, bench, coverage and mutants pass on the patched copy (lines 98.4%, branches
-96.9%), and `make xcheck` passes on the patched RTL. Trials on a copy of release-12's build (run record *ECO 1 trials
-on a copy of release 1.2's build*) reach detailed routing with no start cell moved, and the new paths have +68.8 ps
-of setup at SS and +7.1 ps of hold at FF on the global routes. The detailed router first stopped after its second
-pass with DRT-1231 on pins of nets that the ECO did not touch; with the router's pin access run first and those two
-nets routed again (eco1-t16) it converged to no violation and no antenna violation, but the fill that followed
-overlapped the fillers put back and the stage wrote no database. The fix (fill afresh) is committed and untested,
-so no release 1.3 database exists yet and targets 1 to 4 of release 1.3 are unmeasured (signoff/pending, row eco1). `make signoff` therefore fails in its ECO part. Release
-1.2 stays the released design. The figures below are still release-12's (commit f52d9e4).
+signed off. Release 1.2 stays the released design, and the figures under Targets and results are still
+release-12's (commit f52d9e4).** ECO 1's specification (*Hatchettite-BERT interface*, status table and *Loss
+summary and read-and-clear*), plan (*Hatchettite-BERT architecture*, *ECO 1: loss summary*), review
+(*Hatchettite-BERT design review*, E1 to E18), RTL and testbench patches (eco/), planner, apply and final stages, and
+configuration (signoff/hatchettite_bert_eco1.toml) are in place, and `make eco1` now writes release 1.3's final
+database. Trial eco1-t20, on a copy of release-12's build (run record *ECO 1 trials on a copy of release 1.2's
+build*, which has the before-and-after table), gave these figures against release 1.3's targets:
+
+| target of release 1.3 | eco1-t20 |
+|---|---|
+| 1: SIGNOFF PASS of both configurations from one clean `make signoff` | not run as a release; on the trial build the ECO configuration passed 29 checks and failed clocks: the clock pin slew of u_engine0.u_gen_pipe.slot_state[0], a leaf the ECO does not touch, is 60.013 ps at TT against 60 (release 1.2: 59.978); frozen 7 of 7 with 136 removed cells and 20 added flops listed, equiv, rtl, bench, coverage (lines 98.4%, branches 96.9%), mutants and every goal pass (cells_moved 0, cells_added 426 of 760, nets_rerouted 880 of 1,300, cell area 7,087.5 of 7,284.4 um2) |
+| 2: the twelve own checks on the ECO database | eleven pass (hold buffers 1,390, inner setup +61.7 ps after the inner ECO's 4 swaps, scan-sim through all eight chains with the 20 new flops, xcheck); views-liberty-check fails on ring_out setup at SS, 5.5 ps against 5 (release 1.2: 4.5) |
+| 3: the interface does not move | passes (`make eco1-interface-check`): no lane figure more than 0.2 ps worse, TX setup +3.0 ps at SS (3.2), lop and ring pin slews unchanged |
+| 4: LEF, SDC and Liberty views | the LEF differs from release 1.2's only in the comment line naming its database; the SDC views also differ in the reference registers of the port budgets; Liberty as in target 2 |
+| 5: the patched bench's named tests and mutants | pass, as before |
+
+Each miss stands in signoff/pending (rows eco1-clocks, eco1-views-liberty-check, eco1-sdc-views, eco1-lef-bytes)
+with its cause; `make signoff` therefore fails in its ECO part. handoff/release-1.3 holds eco1-t20's views, and
+runs/signoff.csv its record; no release run of release 1.3 was made.
 
 **Release 1.2 is commit f52d9e4, built and judged by run release-12**: `make signoff` on a clean clone of f52d9e4
 beside the lock (the limits file identical to the lock), from an empty build folder, 8 threads, no restart and no
@@ -133,11 +139,17 @@ the interface timing sheet (*Hatchettite-BERT interface timing*), the Liberty mo
 figures, scan port hold, utilization and outline, SLVT share, LEF check, Liberty model check, hold-buffer count,
 worst path inside the block), each seen to fail on a bad input.
 
-Open: nothing of release 1.2's sign-off. Of release 1.3: the ECO's fill and final database, and with it every
-layout, timing, frozen and view target of the ECO configuration, the own checks on its database, and its release
-runs. The weaknesses below stand.
+Open: nothing of release 1.2's sign-off. Of release 1.3: the clock pin slew on the untouched leaf of
+slot_state[0], the Liberty model's ring_out setup, the SDC views' reference registers, the LEF's comment line, and
+the release runs (two clean `make signoff`, handoff, `--release`). The weaknesses below stand.
 
 Weaknesses of the bench, the checks and the flow:
+- ECO 1's detailed routing reaches no violation only with two untouched nets named in mk/eco.mk routed again
+  (their pins had no access point once the router ripped them up, DRT-1231); a rebuild that differs in any way may
+  stop on another pin. The ECO's new wires, through coupling in the extraction, moved ring_clk's whole tree 2.4 ps
+  later at SS and the slot_state[0] leaf over 60 ps at TT with those clock wires unchanged; fixing every untouched net
+  for the router (eco1-t21) kept it from converging. The ECO repairs its new paths at global route with a 60 ps setup
+  margin, which after routing left +40.8 ps on its worst path until the final stage's inner ECO.
 - ECO 1's status run takes edge c of a read-and-clear as exactly the fourth clk_core edge after the ring request;
   the fifth, which the interface allows when the request synchronizer resolves late, never occurs in zero-delay
   simulation. Mutant draws with seeds 2 and 3 left survivors in release 1.2's logic (seed 2 under the bar of 26 of
@@ -189,6 +201,7 @@ Verilog 13, Python 3.11, rumur for `make model`, and ImageMagick's `convert` for
 | `make signoff` | the whole flow to GDS (`make finish`), the hand-off views (`make views`), every own check on the final database, and `signoff run` in both modes; then the same for ECO 1 (`make eco1-signoff`); an own check that fails must stand in signoff/pending |
 | `make eco1-src`, `make eco1-synth` | release 1.2's sources with the patches of eco/ applied in build/eco1/src, and their synthesis by the project's script (the ECO's netlist) |
 | `make eco1`, `make eco1-views`, `make eco1-own-checks`, `make eco1-signoff`, `make eco1-handoff` | ECO 1 on release 1.2's final database (flow variant eco1), its views in build/eco1/views, the own checks on it, `signoff run` of signoff/hatchettite_bert_eco1.toml, and its views into handoff/release-1.3 |
+| `make eco1-interface-check` | per-lane figures (RX capture setup and hold, TX pin timing, skew and setup) and alarm and ring pin slews of ECO 1's final database against release 1.2's, both measured in the same build; fails on a figure more than 2 ps worse, a TX setup at or below zero, or a slew above release 1.2's; one of the ECO's own checks |
 | `make function-eco1` | the ECO configuration's lock, design, bench, coverage and mutants on the patched copy; part of CI |
 | `make bench`, `make bench-one TEST=ring` | the top-level testbench, as design.json lists its runs |
 | `make unit` | the unit testbenches of the engine, analyzer and periphery |
