@@ -353,7 +353,10 @@ runs release-3 and release-6. Each was drawn by ``flow/scripts/layout_png.tcl``
 ``layout_final_release7.png``, ``layout_final_release9.png`` and
 ``layout_final_r12c.png``, the final routed databases of release-7, release-9
 and r12-c (whose routes release-12 has), were drawn by ``make
-layout-picture`` (flow/scripts/layout_final.tcl).
+layout-picture`` (flow/scripts/layout_final.tcl), as was
+``layout_final_eco1_t20.png``, the final database of trial eco1-t20 (ECO 1
+on release 1.2's routes; the new cells lie among the ring access logic west
+of the centre and are not told apart in the picture).
 
 Since release-1 the RTL is frozen: it is the RTL of commit c49f286, which no
 report, review finding or failing test of the full pass asked to change.
