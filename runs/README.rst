@@ -355,8 +355,8 @@ runs release-3 and release-6. Each was drawn by ``flow/scripts/layout_png.tcl``
 and r12-c (whose routes release-12 has), were drawn by ``make
 layout-picture`` (flow/scripts/layout_final.tcl), as was
 ``layout_final_eco1_t20.png``, the final database of trial eco1-t20 (ECO 1
-on release 1.2's routes; the new cells lie among the ring access logic west
-of the centre and are not told apart in the picture).
+on release 1.2's routes; the new flops lie about 95 um from the west edge, among the ring access logic,
+and are not told apart in the picture).
 
 Since release-1 the RTL is frozen: it is the RTL of commit c49f286, which no
 report, review finding or failing test of the full pass asked to change.
