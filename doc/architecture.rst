@@ -1066,8 +1066,14 @@ steps:
    net that the ECO does not touch is handed to the router as a FIXED wire
    and written back as ROUTED after it, and the stage stops if any such net
    changed, so that the router cannot move the clock trees' trunks.
-#. Detailed routing routes the touched and new nets, antennas are repaired,
-   and the rows are filled afresh. The final stage of the flow writes release
+#. Detailed routing routes the touched and new nets, and antennas are
+   repaired. Touched signal nets that then run beside untouched clock wires
+   on the clock layers (M5 and up) for at least 0.5 um, counting a run one
+   track away in full, two tracks away at 0.4 and three at 0.2, lose their
+   wires and are routed again with two empty tracks beside them on those
+   layers, so that the ECO's wires add as little coupling as it can to clock
+   trees that it must leave as they were.
+#. The rows are filled afresh. The final stage of the flow writes release
    1.3's final database and GDS beside release 1.2's with release 1.2's inner
    ECO (threshold swaps on clk_core paths inside the block under 55 ps of
    setup at SS, each kept only where hold at FF stays at 8 ps or more), which

@@ -59,7 +59,7 @@ eco1: finish eco1-plan
 	  openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS) eco/scripts/eco1_leaves.tcl > $(ECO1_DIR)/leaves.log 2>&1
 	$(call hb_orfs,eco1) run RUN_SCRIPT=$(abspath eco/scripts/eco1_apply.tcl) RUN_LOG_NAME_STEM=6_eco1 \
 	  ECO1_PLAN=$(abspath $(ECO1_DIR))/plan.tcl ECO1_LEAVES=$(abspath $(ECO1_DIR))/leaves.txt \
-	  ECO1_LEAF_SLEW_PS=55 ECO1_LEAF_SINKS=2 ECO1_BRANCH_LOADS=6 ECO1_FAR_UM=15 ECO1_HOLD_MARGIN_PS=13 ECO1_SETUP_MARGIN_PS=60 'ECO1_REROUTE_PINS=u_engine0.u_ana_pipe.a1_data[40]$$_DFF_P_/SI u_rx_lane1.u_fifo.entry_q[7][36]$$_DFFE_PP_/SE' \
+	  ECO1_LEAF_SLEW_PS=55 ECO1_LEAF_SINKS=2 ECO1_BRANCH_LOADS=6 ECO1_FAR_UM=15 ECO1_HOLD_MARGIN_PS=13 ECO1_SETUP_MARGIN_PS=60 ECO1_SPACING_TRACKS=2 ECO1_SPACING_MIN_UM=0.5 'ECO1_REROUTE_PINS=u_engine0.u_ana_pipe.a1_data[40]$$_DFF_P_/SI u_rx_lane1.u_fifo.entry_q[7][36]$$_DFFE_PP_/SE' \
 	  ECO1_STOP=$(ECO1_STOP)
 	$(call hb_orfs,eco1) do-6_report do-gds PRE_FINAL_REPORT_TCL=$(abspath eco/scripts/eco1_final.tcl)
 

@@ -7,7 +7,7 @@ PICTURES_TIME_LIMIT ?= 600
 
 LAYOUT_PICTURE_FILE = $(abspath $(LAYOUT_PICTURE))
 LAYOUT_PICTURE_DRAWN = $(basename $(LAYOUT_PICTURE_FILE))_drawn.png
-LAYOUT_PICTURE_LOG = $(basename $(LAYOUT_PICTURE_FILE)).log
+LAYOUT_PICTURE_LOG = $(abspath $(PICTURES_BUILD))/$(notdir $(basename $(LAYOUT_PICTURE_FILE))).log
 
 .PHONY: layout-picture
 
@@ -18,7 +18,7 @@ layout-picture:
 	@test -r "$(LAYOUT_PICTURE_ODB)" || { echo "layout picture: cannot read LAYOUT_PICTURE_ODB=$(LAYOUT_PICTURE_ODB)"; exit 1; }
 	@command -v openroad > /dev/null || { echo "layout picture: openroad is not installed"; exit 1; }
 	@command -v convert > /dev/null || { echo "layout picture: ImageMagick's convert is not installed"; exit 1; }
-	@mkdir -p $(dir $(LAYOUT_PICTURE_FILE))
+	@mkdir -p $(dir $(LAYOUT_PICTURE_FILE)) $(PICTURES_BUILD)
 	@rm -f $(LAYOUT_PICTURE_DRAWN)
 	@QT_QPA_PLATFORM=offscreen HB_PNG_DB=$(abspath $(LAYOUT_PICTURE_ODB)) HB_PNG_FILE=$(LAYOUT_PICTURE_DRAWN) \
 	  HB_PNG_WIDTH=$$(( $(LAYOUT_PICTURE_WIDTH) * 2 )) timeout $(PICTURES_TIME_LIMIT) \

@@ -5,6 +5,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
+set eco_scripts [file dirname [file normalize [info script]]]
 
 # start cells, their places and their dont_touch marks
 foreach inst [$block getInsts] {
@@ -721,6 +722,66 @@ proc fix_nets {type} {
     return $count
 }
 
+# Touched signal nets that run beside untouched clock wires on the clock layers
+# (M5 up) are routed again with empty tracks beside them there. In eco1-t20
+# such runs raised the clk_core branch above the slot_state[0] leaf by 0.6 fF,
+# and that leaf's clock-pin slew over 60 ps at TT. One empty track on every
+# touched net (eco1-t22) made the router three times as slow, and the rule on
+# M3 too (eco1-t23) left 3,600 spacing violations there.
+proc space_rule {tracks} {
+    set spacing_rule [odb::dbTechNonDefaultRule_create $::block eco1_spacing]
+    foreach layer [[$::db getTech] getLayers] {
+        if {[$layer getType] ne "ROUTING"} {
+            continue
+        }
+        set rule [odb::dbTechLayerRule_create $spacing_rule $layer]
+        $rule setWidth [$layer getWidth]
+        if {[$layer getRoutingLevel] >= 5} {
+            $rule setSpacing [expr {($tracks + 1) * [$layer getPitch] - [$layer getWidth]}]
+        } else {
+            $rule setSpacing [$layer getSpacing]
+        }
+    }
+    return $spacing_rule
+}
+
+proc space_coupled {tracks min_um} {
+    set def $::env(RESULTS_DIR)/6_eco1_route1.def
+    write_def $def
+    set clocks [open $::env(RESULTS_DIR)/6_eco1_clocks.txt w]
+    foreach net $::kept {
+        puts $clocks [$net getName]
+    }
+    close $clocks
+    set signals [open $::env(RESULTS_DIR)/6_eco1_signals.txt w]
+    foreach name [dict keys $::touched] {
+        set net [$::block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            puts $signals $name
+        }
+    }
+    close $signals
+    set pitches {}
+    foreach layer [[$::db getTech] getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 5} {
+            lappend pitches [$layer getName]:[$layer getPitch]
+        }
+    }
+    set found [exec python3 $::eco_scripts/eco1_adjacent.py --def $def \
+        --clocks $::env(RESULTS_DIR)/6_eco1_clocks.txt --nets $::env(RESULTS_DIR)/6_eco1_signals.txt \
+        --pitch {*}$pitches --min-length [expr {round($min_um * $::dbu)}]]
+    file delete $def
+    set rule [space_rule $tracks]
+    set count 0
+    foreach {name run} $found {
+        set net [$::block findNet $name]
+        odb::dbWire_destroy [$net getWire]
+        $net setNonDefaultRule $rule
+        incr count
+    }
+    return $count
+}
+
 proc finish_eco {} {
     set ::kept [kept_nets]
     foreach net $::kept {
@@ -731,6 +792,17 @@ proc finish_eco {} {
     for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
         repair_antennas
         route_detail
+    }
+    if {$::env(ECO1_SPACING_TRACKS) > 0} {
+        set spaced [space_coupled $::env(ECO1_SPACING_TRACKS) $::env(ECO1_SPACING_MIN_UM)]
+        utl::info FLW 1025 "ECO: $spaced touched signal nets beside untouched clock wires routed again with $::env(ECO1_SPACING_TRACKS) empty tracks"
+        if {$spaced} {
+            route_detail
+            for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+                repair_antennas
+                route_detail
+            }
+        }
     }
     fix_nets ROUTED
     set changed 0
