@@ -149,8 +149,46 @@ Trials
        37 and 37 violations and stops converging, since it can no longer
        move the wires it conflicts with; the run was stopped after the
        seventh pass
-     - the apply stage keeps t20's setting (clock nets fixed); the clock pin
-       slew miss stands in signoff/pending
+     - the apply stage keeps t20's setting (clock nets fixed)
+   * - eco1-t22
+     - a non-default rule with one empty track on M5 and up for every
+       touched signal net (673). Set before global routing, the parasitics
+       estimate crashed on the rule's missing lower layers, and with every
+       layer in it the second incremental global route stopped with a
+       garbled ODB-0269. Set just before detailed routing, the router's
+       first pass took 34 minutes (t20: 10) and left 5,968 violations, and
+       the second ran as slowly; the run was stopped
+     - the rule goes only on the nets that run beside untouched clock
+       wires, after a first detailed route: eco/scripts/eco1_adjacent.py
+       reads the routed DEF and weighs each touched signal net's parallel
+       run beside untouched clock wires by the tracks between (1, 0.4 and
+       0.2 for one, two and three pitches, as the extracted coupling of
+       t20's aggressors fell: about 0.1 fF a weighed um). On t20's wires
+       the nets with most run were the ones that the extraction showed on
+       the clk_core branch above the slot_state[0] leaf (eco1_net_223,
+       0.58 fF) and on ring_clk's root (eco1_net_166 and 152, 0.7 fF each)
+   * - eco1-t23
+     - two empty tracks on M3 and up for the 132 touched signal nets with at
+       least 1 weighed um beside untouched clock wires on any layer: the
+       second detailed route's first pass left 7,651 violations, 3,627 of
+       them metal spacing on M3; the run was stopped
+     - the rule and the measure keep to the clock layers, M5 and up, with
+       at least 0.5 weighed um (30 nets)
+   * - eco1-t24
+     - 30 nets routed again with two empty tracks on M5 and up; the second
+       detailed route converges in five passes (813, 130, 82, 5, 0; 62 min for
+       both routes). Sign-off of the ECO configuration: 30 checks pass and
+       clocks fails as before, 60.013 ps at TT on the slot_state[0] leaf: the
+       clk_core branch above it is still 0.65 fF over release 1.2's, now from
+       net17067, a start net with three new loads that the second route moved
+       beside it (0.84 fF) while eco1_net_223 left it. ring_clk's root took
+       0.36 fF instead of 0.77, and views-liberty-check passes (ring_out setup
+       at SS 5.0 ps from the flat timing). nets_rerouted 996 (t20: 880),
+       cells_added 426, power 177.04 mW; all twelve own checks and
+       ``make eco1-interface-check`` pass
+     - not tried for want of time: measuring again after the second route and
+       spacing the nets that it moved, until no touched net runs beside an
+       untouched clock wire
 
 Figures of the apply stage in eco1-t15, before detailed routing: 347 cells
 created (327 gates and 20 flops), 136 cells of the old cones removed, 139 new
@@ -254,10 +292,10 @@ final database.
 State
 -----
 
-Release 1.3 is not signed off. Its database misses sign-off's clock pin
-slew by 0.013 ps on an untouched leaf, its Liberty model misses the flat
-timing of ring_out setup by 0.5 ps over the check's bound, its SDC views
+Release 1.3 is not signed off. Its database (eco1-t24, which make now
+rebuilds; handoff/release-1.3 holds its views) misses sign-off's clock pin
+slew by 0.013 ps on an untouched leaf, its SDC views
 name other reference registers than release 1.2's, and its LEF differs in
 the comment line that names its database (signoff/pending, rows eco1-clocks,
-eco1-views-liberty-check, eco1-sdc-views and eco1-lef-bytes). No release run
+eco1-sdc-views and eco1-lef-bytes). No release run
 of release 1.3 was made.

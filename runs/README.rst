@@ -313,6 +313,15 @@ one corner a session. Area is the core.
      -
      - 37 after the seventh pass
      - 136.836 x 205.200 (frozen)
+   * - eco1-t22 to eco1-t24, touched nets spaced from untouched clock wires
+     - t22, t23: changes of commit 425681e before it; t24: 425681e
+     - t22, t23 stopped in detailed routing (router three times as slow; 3,627 M3 spacing violations); t24: 30 nets routed again with two empty tracks on M5 and up, sign-off fails only clocks (60.013 ps), all twelve own checks pass, nets_rerouted 996
+     - as eco1-t20
+     -
+     - as eco1-t20
+     - 0
+     - 0 after the fifth pass of each route
+     - 136.836 x 205.200 (frozen)
 
 Records:
 
@@ -336,7 +345,7 @@ Records:
 * `Release-10, the clean run of release 1.1 <2026-12-22-release-10.rst>`_
 * `Release 1.2 at global route: the hold buffers' cause and the SRAM clocks (census-1.1, r12-a, r12-b, r12-c) <2026-12-22-release-12-global-route.rst>`_
 * `Release 1.2, the inner ECO and the release runs (r12-e, release-11, release-12) <2026-12-23-release-1.2.rst>`_
-* `ECO 1 trials on a copy of release 1.2's build (eco1-t1 to eco1-t21) <2026-12-23-eco1-trials.rst>`_
+* `ECO 1 trials on a copy of release 1.2's build (eco1-t1 to eco1-t24) <2026-12-23-eco1-trials.rst>`_
 
 ``signoff.csv`` is written by ``signoff run --record`` (run r12-c's, on its
 final database with its views in handoff/; release-7's, release-8's and

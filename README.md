@@ -84,14 +84,13 @@ build*, which has the before-and-after table), gave these figures against releas
 | target of release 1.3 | eco1-t20 |
 |---|---|
 | 1: SIGNOFF PASS of both configurations from one clean `make signoff` | not run as a release; on the trial build the ECO configuration passed 29 checks and failed clocks: the clock pin slew of u_engine0.u_gen_pipe.slot_state[0], a leaf the ECO does not touch, is 60.013 ps at TT against 60 (release 1.2: 59.978); frozen 7 of 7 with 136 removed cells and 20 added flops listed, equiv, rtl, bench, coverage (lines 98.4%, branches 96.9%), mutants and every goal pass (cells_moved 0, cells_added 426 of 760, nets_rerouted 880 of 1,300, cell area 7,087.5 of 7,284.4 um2) |
-| 2: the twelve own checks on the ECO database | eleven pass (hold buffers 1,390, inner setup +61.7 ps after the inner ECO's 4 swaps, scan-sim through all eight chains with the 20 new flops, xcheck); views-liberty-check fails on ring_out setup at SS, 5.5 ps against 5 (release 1.2: 4.5) |
+| 2: the twelve own checks on the ECO database | eleven pass (hold buffers 1,390, inner setup +61.7 ps after the inner ECO's 4 swaps, scan-sim through all eight chains with the 20 new flops, xcheck); views-liberty-check fails on ring_out setup at SS, 5.5 ps against 5 (release 1.2: 4.5). In the later trial eco1-t24 (touched nets beside untouched clock wires routed again with two empty tracks), all twelve pass (ring_out 5.0 ps) and sign-off again fails only clocks (60.013 ps); make now rebuilds eco1-t24, and handoff/release-1.3 holds its views |
 | 3: the interface does not move | passes (`make eco1-interface-check`): no lane figure more than 0.2 ps worse, TX setup +3.0 ps at SS (3.2), lop and ring pin slews unchanged |
 | 4: LEF, SDC and Liberty views | the LEF differs from release 1.2's only in the comment line naming its database; the SDC views also differ in the reference registers of the port budgets; Liberty as in target 2 |
 | 5: the patched bench's named tests and mutants | pass, as before |
 
-Each miss stands in signoff/pending (rows eco1-clocks, eco1-views-liberty-check, eco1-sdc-views, eco1-lef-bytes)
-with its cause; `make signoff` therefore fails in its ECO part. handoff/release-1.3 holds eco1-t20's views, and
-runs/signoff.csv its record; no release run of release 1.3 was made.
+Each miss stands in signoff/pending (rows eco1-clocks, eco1-sdc-views, eco1-lef-bytes)
+with its cause; `make signoff` therefore fails in its ECO part. runs/signoff.csv holds eco1-t20's record; no release run of release 1.3 was made.
 
 **Release 1.2 is commit f52d9e4, built and judged by run release-12**: `make signoff` on a clean clone of f52d9e4
 beside the lock (the limits file identical to the lock), from an empty build folder, 8 threads, no restart and no
@@ -140,7 +139,7 @@ figures, scan port hold, utilization and outline, SLVT share, LEF check, Liberty
 worst path inside the block), each seen to fail on a bad input.
 
 Open: nothing of release 1.2's sign-off. Of release 1.3: the clock pin slew on the untouched leaf of
-slot_state[0], the Liberty model's ring_out setup, the SDC views' reference registers, the LEF's comment line, and
+slot_state[0], the SDC views' reference registers, the LEF's comment line, and
 the release runs (two clean `make signoff`, handoff, `--release`). The weaknesses below stand.
 
 Weaknesses of the bench, the checks and the flow:
