@@ -1003,6 +1003,16 @@ ECO on release 1.2's routed database, so release 1.2 stays buildable as it
 was. Its RTL and bench are not edited. The change is kept in ``eco/`` as
 patches, which make applies to a copy under ``build/eco1/``.
 
+The constraints are patched likewise (``eco/constraints.patch``). The port
+budgets count from the register nearest the mean clock arrival, and the new
+clk_core sinks move that mean, so the copy names release 1.2's reference
+registers instead and release 1.3's SDC views name the same pins. In mode
+shift the clk_core budgets still count from the register nearest the new
+mean, since release 1.2's register there lies 6.7 ps before it at SS and the
+ports' shift budgets would fall short. The ECO configuration of sign-off
+and release 1.3's views read the copy; the own reports read the project's
+constraints.
+
 RTL change
 ----------
 
@@ -1066,13 +1076,24 @@ steps:
    net that the ECO does not touch is handed to the router as a FIXED wire
    and written back as ROUTED after it, and the stage stops if any such net
    changed, so that the router cannot move the clock trees' trunks.
+#. Before detailed routing, the empty tracks on the clock layers (M5 and
+   up) up to three tracks on each side of the untouched wires of two kinds
+   of clock net are held by obstructions one wire wide: the nets above every
+   clk_core leaf whose worst clock pin is at or over 57 ps at TT on release
+   1.2's extracted wires (only the leaf of
+   ``u_engine0.u_gen_pipe.slot_state[0]``, 59.98 ps against the limit of
+   60), and ring_clk's tree, whose latency the ring port budgets follow. A
+   stretch is held only where no shape comes within the layer's spacing
+   across the track or two pitches along it, and where it ends no shape on
+   the next track ends within a pitch. The obstructions are removed once
+   routing is done.
 #. Detailed routing routes the touched and new nets, and antennas are
-   repaired. Touched signal nets that then run beside untouched clock wires
-   on the clock layers (M5 and up) for at least 0.5 um, counting a run one
-   track away in full, two tracks away at 0.4 and three at 0.2, lose their
-   wires and are routed again with two empty tracks beside them on those
-   layers, so that the ECO's wires add as little coupling as it can to clock
-   trees that it must leave as they were.
+   repaired. Touched signal nets that then still run beside those clock
+   wires on M5 and up for at least 0.5 um, counting a run one track away in
+   full, two tracks away at 0.4 and three at 0.2, lose their wires and are
+   routed again with two empty tracks beside them on those layers. Both
+   steps keep the ECO's wires from adding coupling to clock trees that it
+   must leave as they were.
 #. The rows are filled afresh. The final stage of the flow writes release
    1.3's final database and GDS beside release 1.2's with release 1.2's inner
    ECO (threshold swaps on clk_core paths inside the block under 55 ps of

@@ -7,6 +7,17 @@ synth = "build/flow/results/asap7/hatchettite_bert/row12/1_2_yosys.v"
 odb = "build/flow/results/asap7/hatchettite_bert/row12/6_final.odb"
 gds = "build/flow/results/asap7/hatchettite_bert/row12/6_final.gds"
 
+# the modes, each on the project's constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/hatchettite_bert.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hatchettite_bert.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
 # release 1.2 gives no cell area back: at most release 1.1's 7,243.8 um2
 [[goal]]
 figure = "cell_area_um2"

@@ -1,13 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/hatchettite_bert.sdc"]
-vars = { SIGNOFF_MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/hatchettite_bert.sdc"]
-vars = { SIGNOFF_MODE = "shift" }
-
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]

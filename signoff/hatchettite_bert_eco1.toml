@@ -7,6 +7,18 @@ synth = "build/eco1/flow/results/asap7/hatchettite_bert/synth/1_2_yosys.v"
 odb = "build/flow/results/asap7/hatchettite_bert/eco1/6_final.odb"
 gds = "build/flow/results/asap7/hatchettite_bert/eco1/6_final.gds"
 
+# the modes, on the ECO's copy of the constraints (make eco1-src), which names
+# release 1.2's reference registers for the port budgets
+[[mode]]
+name = "func"
+sdc = ["build/eco1/src/constraints/hatchettite_bert.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["build/eco1/src/constraints/hatchettite_bert.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
 [frozen]
 start = "build/flow/results/asap7/hatchettite_bert/row12/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

@@ -748,9 +748,14 @@ proc space_rule {tracks} {
 proc space_coupled {tracks min_um} {
     set def $::env(RESULTS_DIR)/6_eco1_route1.def
     write_def $def
+    # beside the nets whose tracks were kept empty, where there are such
     set clocks [open $::env(RESULTS_DIR)/6_eco1_clocks.txt w]
-    foreach net $::kept {
-        puts $clocks [$net getName]
+    if {[info exists ::reserved_names]} {
+        puts $clocks [join $::reserved_names \n]
+    } else {
+        foreach net $::kept {
+            puts $clocks [$net getName]
+        }
     }
     close $clocks
     set signals [open $::env(RESULTS_DIR)/6_eco1_signals.txt w]
@@ -782,12 +787,122 @@ proc space_coupled {tracks min_um} {
     return $count
 }
 
+# The clock net that feeds a clock buffer, inverter or gate, or NULL at a port
+proc clock_parent {net} {
+    if {[llength [$net getBTerms]]} {
+        return NULL
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            foreach pin {A CLK} {
+                set input [$inst findITerm $pin]
+                if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+                    return [$input getNet]
+                }
+            }
+        }
+    }
+    return NULL
+}
+
+proc clock_root {net} {
+    for {set hops 0} {$hops < 40 && $net ne "NULL"} {incr hops} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set net [clock_parent $net]
+    }
+    return ""
+}
+
+# Untouched clock nets whose tracks are kept empty while the ECO routes: the
+# clk_core leaves at or over ECO1_RESERVE_SLEW_PS at TT on release 1.2's
+# extracted wires (ECO1_LEAVES) with every net above them, and each untouched
+# net of the clocks in ECO1_RESERVE_CLOCKS.
+proc reserved_clocks {} {
+    set names [dict create]
+    set kept [dict create]
+    foreach net $::kept {
+        dict set kept [$net getName] $net
+    }
+    set leaves [open $::env(ECO1_LEAVES)]
+    set count 0
+    while {[gets $leaves line] >= 0} {
+        if {[string match "#*" $line]} {
+            continue
+        }
+        lassign $line name driver x y sinks worst
+        if {$worst < $::env(ECO1_RESERVE_SLEW_PS)} {
+            continue
+        }
+        incr count
+        set net [$::block findNet $name]
+        for {set hops 0} {$hops < 40 && $net ne "NULL"} {incr hops} {
+            if {[dict exists $kept [$net getName]]} {
+                dict set names [$net getName] 1
+            }
+            set net [clock_parent $net]
+        }
+    }
+    close $leaves
+    utl::info FLW 1026 "ECO: $count clk_core leaves at or over $::env(ECO1_RESERVE_SLEW_PS) ps at TT"
+    foreach net $::kept {
+        if {[lsearch -exact $::env(ECO1_RESERVE_CLOCKS) [clock_root $net]] >= 0} {
+            dict set names [$net getName] 1
+        }
+    }
+    return [dict keys $names]
+}
+
+# Obstructions on the empty tracks beside those nets' wires on M5 and up, one
+# wire wide on each track's centre line, found by eco1_reserve.py on a DEF of
+# the block with the touched nets unrouted. In eco1-t24 the tracks were freed
+# only after a first route, by routing the nets found beside them again, and
+# the second route put another net there.
+proc reserve_tracks {tracks} {
+    set names [reserved_clocks]
+    set ::reserved_names $names
+    set def $::env(RESULTS_DIR)/6_eco1_reserve.def
+    write_def $def
+    set list $::env(RESULTS_DIR)/6_eco1_reserved_clocks.txt
+    set out [open $list w]
+    puts $out [join $names \n]
+    close $out
+    set layers {}
+    set margin 0
+    foreach layer [[$::db getTech] getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 5} {
+            set direction [expr {[$layer getDirection] eq "HORIZONTAL" ? "H" : "V"}]
+            lappend layers [$layer getName]:$direction:[$layer getPitch]:[$layer getWidth]:[$layer getSpacing]
+            set margin [expr {max($margin, 2 * [$layer getPitch])}]
+        }
+    }
+    set rects [exec python3 $::eco_scripts/eco1_reserve.py --def $def --clocks $list --layer {*}$layers \
+        --tracks $tracks --end-margin $margin --min-length [expr {2 * $margin}]]
+    file delete $def
+    set obstructions {}
+    set length 0
+    foreach {name xlo ylo xhi yhi} $rects {
+        set layer [[$::db getTech] findLayer $name]
+        lappend obstructions [odb::dbObstruction_create $::block $layer $xlo $ylo $xhi $yhi]
+        set length [expr {$length + max($xhi - $xlo, $yhi - $ylo)}]
+    }
+    utl::info FLW 1027 [format "ECO: %d obstructions, %.1f um, on empty tracks beside %d untouched clock nets" \
+        [llength $obstructions] [expr {double($length) / $::dbu}] [llength $names]]
+    return $obstructions
+}
+
 proc finish_eco {} {
     set ::kept [kept_nets]
     foreach net $::kept {
         set ::kept_wires([$net getName]) [wire_ops [$net getWire]]
     }
     utl::info FLW 1023 "ECO: [fix_nets FIXED] untouched clock nets fixed for detailed routing"
+    set obstructions {}
+    if {$::env(ECO1_RESERVE_TRACKS) > 0} {
+        set obstructions [reserve_tracks $::env(ECO1_RESERVE_TRACKS)]
+    }
     route_detail
     for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
         repair_antennas
@@ -803,6 +918,9 @@ proc finish_eco {} {
                 route_detail
             }
         }
+    }
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
     }
     fix_nets ROUTED
     set changed 0
