@@ -775,12 +775,12 @@ word, which software reads over the ring as before; no port, pin or budget
 changes, and the fields exist from release 1.3 on (*Hatchettite-BERT
 interface*, *Loss summary and read-and-clear*). The figures above stay
 release 1.2's until a release run of release 1.3 renews them. On trial
-eco1-t20's database ``make eco1-interface-check`` found no lane figure more
+eco1-t25's database ``make eco1-interface-check`` found no lane figure more
 than 0.2 ps worse than release 1.2's and the alarm and ring pin slews
-unchanged. At SS ring_clk's tree arrives 2.4 ps later (insertion 116.5 to
-149.2 ps), ring_out's latest change is 397.8 ps (391.5) and lop1's 583.4 ps
-(576.7), all within their budgets (run record *ECO 1 trials on a copy of
-release 1.2's build*).
+unchanged. At SS ring_clk's tree arrives 1.3 ps later (insertion 115.3 to
+147.9 ps; 2.4 ps later in trial eco1-t20), ring_out's latest change is 396.5
+ps (391.5) and lop1's 583.4 ps (576.7), all within their budgets (run record
+*ECO 1 trials on a copy of release 1.2's build*).
 
 What was run
 ============

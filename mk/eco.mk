@@ -58,9 +58,10 @@ ECO1_RESERVE_CLOCKS ?= ring_clk
 # only when the plan, the settings, the scripts or release 1.2's database change.
 eco1-plan: eco1-synth
 	python3 eco/scripts/eco1_plan.py --old $(ECO1_START)/1_2_yosys.v --new $(ECO1_NETLIST) \
-	  --plan $(ECO1_DIR)/plan.tcl.new --report $(ECO1_DIR)/plan.txt
-	@cmp -s $(ECO1_DIR)/plan.tcl.new $(ECO1_DIR)/plan.tcl && rm $(ECO1_DIR)/plan.tcl.new || \
-	  mv $(ECO1_DIR)/plan.tcl.new $(ECO1_DIR)/plan.tcl
+	  --plan $(ECO1_DIR)/plan.tcl.new.$$$$ --report $(ECO1_DIR)/plan.txt.new.$$$$ && \
+	mv $(ECO1_DIR)/plan.txt.new.$$$$ $(ECO1_DIR)/plan.txt && \
+	{ cmp -s $(ECO1_DIR)/plan.tcl.new.$$$$ $(ECO1_DIR)/plan.tcl && rm $(ECO1_DIR)/plan.tcl.new.$$$$ || \
+	  mv $(ECO1_DIR)/plan.tcl.new.$$$$ $(ECO1_DIR)/plan.tcl; }
 
 ECO1_SETTINGS = ECO1_LEAF_SLEW_PS=55 ECO1_LEAF_SINKS=2 ECO1_BRANCH_LOADS=6 ECO1_FAR_UM=15 ECO1_HOLD_MARGIN_PS=13 \
   ECO1_SETUP_MARGIN_PS=60 ECO1_RESERVE_TRACKS=$(ECO1_RESERVE_TRACKS) ECO1_RESERVE_SLEW_PS=$(ECO1_RESERVE_SLEW_PS) \

@@ -186,9 +186,19 @@ Trials
        at SS 5.0 ps from the flat timing). nets_rerouted 996 (t20: 880),
        cells_added 426, power 177.04 mW; all twelve own checks and
        ``make eco1-interface-check`` pass
-     - not tried for want of time: measuring again after the second route and
-       spacing the nets that it moved, until no touched net runs beside an
-       untouched clock wire
+     - before the first detailed route, the empty tracks beside the clock
+       wires that matter are held by obstructions, so that one route keeps
+       new wires off them (eco1-t25, below)
+   * - eco1-t25
+     - on a release 1.2 rebuilt on a new machine: obstructions on 3,921.8 um
+       of empty track (560 stretches) on M5 and M6, up to three tracks each
+       side of the untouched wires of 21 clock nets (the slot_state[0] leaf,
+       the clk_core nets above it, ring_clk's tree). One detailed route
+       converges (3,091 violations after the first pass, 0 at the end;
+       about 21 min), and no touched net is then found beside those wires,
+       so there is no second route. Sign-off of the ECO configuration:
+       SIGNOFF PASS, slot_state[0] leaf 59.987 ps at TT. nets_rerouted 877
+     - none
 
 Figures of the apply stage in eco1-t15, before detailed routing: 347 cells
 created (327 gates and 20 flops), 136 cells of the old cones removed, 139 new
@@ -236,49 +246,65 @@ um2 added against the estimated 40.6), 136 cells removed.
    * - figure
      - release 1.2 (release-12)
      - release 1.3 (eco1-t20)
+     - release 1.3 (eco1-t25)
    * - setup at SS / FF, mode func (signoff)
      - +3.2 / +11.0 ps
+     - +3.0 / +11.0 ps
      - +3.0 / +11.0 ps
    * - hold at SS / FF (signoff)
      - +17.2 / +7.5 ps
      - +18.1 / +6.5 ps
+     - +17.8 / +6.5 ps
    * - worst clk_core path inside the block at SS
      - +69.0 ps
      - +61.7 ps (+40.8 before the inner ECO, in eco1-t18)
+     - +59.4 ps
    * - RX capture setup / hold at SS, worst of both lanes
      - +152.7 / +102.2 ps
      - +152.8 / +102.2 ps (no pin more than 0.2 ps worse)
+     - +152.7 / +102.2 ps (no pin worse)
    * - TX setup / hold at SS, tx0 and tx1
      - +3.4, +3.2 / +25.3, +30.9 ps
      - +3.4, +3.0 / +25.3, +30.9 ps
+     - +3.3, +3.0 / +25.2, +30.9 ps
    * - TX pins after tx_fclk at SS (tx0, tx1)
      - -21.3 to +31.4, -18.9 to +37.1 ps
      - -21.2 to +31.4, -18.9 to +37.1 ps
+     - -21.1 to +31.3, -18.9 to +37.1 ps
    * - clock pin slew at TT, leaf of slot_state[0] (untouched)
      - 59.98 ps
      - 60.01 ps (sign-off: 60.013, over 60)
+     - 59.99 ps (sign-off: 59.987)
    * - clock pin slew at TT, the ten leaves that took new flops
      - 26.2 to 48.5 ps
      - 29.8 to 54.9 ps (leaf 13: 35.6 to 53.0, leaf 20: 48.5 to 54.9)
+     - 29.8 to 54.8 ps, worst pin of each
    * - lop0 / lop1 / ring_out pin slew at SS
+     - 102.7 / 140.0 / 100.5 ps
      - 102.7 / 140.0 / 100.5 ps
      - 102.7 / 140.0 / 100.5 ps
    * - ring_clk insertion at SS (min, mean, max)
      - 114.2, 130.2, 146.6 ps
      - 116.5, 132.7, 149.2 ps
+     - 115.3, 131.5, 147.9 ps
    * - power (signoff, TT)
      - 176.99 mW
      - 177.04 mW
+     - 177.03 mW
    * - static IR drop, worst rail
+     - 1.64%
      - 1.64%
      - 1.64%
    * - cell area
      - 7,054.7 um2
      - 7,087.5 um2
+     - 7,087.5 um2
    * - wire length
      - 477,558 um
      - 485,495 um
+     - 485,500 um (to four digits)
    * - hold buffers
+     - 1,390
      - 1,390
      - 1,390
 
@@ -289,13 +315,67 @@ interface report with lop1's slew 0.1 ps higher, and on a missing report.
 The clock pin slews at TT come from eco/scripts/eco1_leaves.tcl on each
 final database.
 
+Trial eco1-t25: tracks held beside the clock wires
+--------------------------------------------------
+
+On a new machine, ``make finish`` rebuilt release 1.2 from an empty build
+folder (synthesis to the final stage in 76 minutes; the router's first pass
+left 14,033 violations, as in release-12, and release 1.2's seven hand-off
+views came out byte for byte: ``signoff run`` of release 1.2's configuration
+with only lock, rebuilt, sdc and constrained passed them). ``make eco1`` then
+ran the apply stage as committed, with one change: before detailed routing,
+eco/scripts/eco1_reserve.py reads a DEF of the block with the touched nets
+unrouted and finds, on M5 and up, the empty stretches of track up to three
+tracks each side of the untouched wires of the slot_state[0] leaf, of every
+clk_core net above it, and of ring_clk's tree (21 nets; the leaf is the only
+clk_core leaf at or over 57 ps at TT on release 1.2's extracted wires, the
+next being 49.2 ps). A stretch is kept only where no shape of any net comes
+within the layer's spacing across the track or two pitches along it, and
+where no shape on the next track ends within a pitch of its ends. The stage
+puts an obstruction one wire wide on each (560 stretches, 3,921.8 um, on M5
+and M6), routes, and removes them. The script was run first on release
+1.2's final DEF, and on a hand-made DEF whose stretches were worked out by
+hand.
+
+The apply stage took about 28 minutes, detailed routing about 21 of them (from
+the stage's log as it ran and the databases' dates), and the final stage 7. The extracted capacitance of the clock nets that had moved in
+eco1-t24, against release 1.2's: the branch above the slot_state[0] leaf
+(clknet_1_1_0_clk_core_regs) -0.13 fF (t24: +0.65), the leaf +0.03 fF,
+clk_core's root +0.08 fF, ring_clk's root +0.04 fF (t24: +0.36). On this
+database:
+
+- ``signoff run`` of the ECO configuration, 31 checks: SIGNOFF PASS (clocks:
+  59.987 ps at TT on the slot_state[0] leaf, none of 7,083 clock pins over
+  60; frozen 7 of 7; equiv; rtl; bench 18 of 18; coverage lines 98.4% and
+  branches 96.9%; mutants 30 of 30 and 19 of 20 in control logic; gatesim;
+  slack; drc; lvs; ir 1.64%; goals 8 of 8 with cells_moved 0, cells_added
+  426, nets_rerouted 877 and cell area 7,087.5 um2; record 20 of 20; rebuilt
+  7 of 7 on the views that handoff/release-1.3 now holds).
+- All twelve own checks and ``make eco1-interface-check`` pass on it:
+  views-liberty-check's ring_out setup at SS is 4.9 ps from the flat timing
+  (limit 5), inner setup +59.4 ps at SS, 1,390 hold buffers.
+- A first ``signoff run`` of the same database, with the ECO's constraints
+  naming release 1.2's reference register for clk_core in mode shift too,
+  failed sdc: in mode shift that register (u_tx_lane1.pin_data[58]) left the
+  ports' 3.0 ns budgets 6.7 ps short against the ECO's mean clock arrival at
+  SS. That mode now takes the register nearest the mean
+  (u_tx_lane1.pin_data[49]); views-liberty-check had also stopped on the
+  stand-in reference of the Liberty model's check, which the constraints
+  now pass through.
+
+This is a trial, not a release run: the build had two stops and restarts
+(an ECO that stopped on a reroute pin name that make had expanded, and a
+sign-off target that ran the ECO again, which make now avoids), the dates
+of three inputs whose content had not changed were set back by hand so that
+make would not redo finished stages, and it ran on uncommitted scripts.
+
 State
 -----
 
-Release 1.3 is not signed off. Its database (eco1-t24, which make now
-rebuilds; handoff/release-1.3 holds its views) misses sign-off's clock pin
-slew by 0.013 ps on an untouched leaf, its SDC views
-name other reference registers than release 1.2's, and its LEF differs in
-the comment line that names its database (signoff/pending, rows eco1-clocks,
-eco1-sdc-views and eco1-lef-bytes). No release run
-of release 1.3 was made.
+Release 1.3 is not signed off as a release. Its database from trial
+eco1-t25, which make rebuilds, passes sign-off and every own check;
+handoff/release-1.3 holds its views. Its SDC view of mode shift names
+another clk_core reference register than release 1.2's, and its LEF and SDC
+views differ from release 1.2's in the comment line that names their
+database (signoff/pending, rows eco1-sdc-views and eco1-lef-bytes). No
+release run of release 1.3 was made.

@@ -322,6 +322,15 @@ one corner a session. Area is the core.
      - 0
      - 0 after the fifth pass of each route
      - 136.836 x 205.200 (frozen)
+   * - eco1-t25, empty tracks held beside the sensitive clock wires
+     - the commit that adds eco/scripts/eco1_reserve.py, on release 1.2 rebuilt from an empty build folder
+     - one detailed route; SIGNOFF PASS of the ECO configuration (slot_state[0] leaf 59.987 ps at TT), all twelve own checks and the interface check pass, nets_rerouted 877; not a release run
+     - +3.0 (signoff, TX at SS); +59.4 inside the block at SS after the inner ECO
+     -
+     - +6.5 at FF (signoff); 1,390 hold buffers
+     - 0
+     - 0 at the end of the one route
+     - 136.836 x 205.200 (frozen)
 
 Records:
 
@@ -363,7 +372,7 @@ runs release-3 and release-6. Each was drawn by ``flow/scripts/layout_png.tcl``
 ``layout_final_r12c.png``, the final routed databases of release-7, release-9
 and r12-c (whose routes release-12 has), were drawn by ``make
 layout-picture`` (flow/scripts/layout_final.tcl), as was
-``layout_final_eco1_t20.png``, the final database of trial eco1-t20 (ECO 1
+``layout_final_eco1_t25.png``, the final database of trial eco1-t25 (ECO 1
 on release 1.2's routes; the new flops lie about 95 um from the west edge, among the ring access logic,
 and are not told apart in the picture).
 

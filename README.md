@@ -77,20 +77,22 @@ signed off. Release 1.2 stays the released design, and the figures under Targets
 release-12's (commit f52d9e4).** ECO 1's specification (*Hatchettite-BERT interface*, status table and *Loss
 summary and read-and-clear*), plan (*Hatchettite-BERT architecture*, *ECO 1: loss summary*), review
 (*Hatchettite-BERT design review*, E1 to E18), RTL and testbench patches (eco/), planner, apply and final stages, and
-configuration (signoff/hatchettite_bert_eco1.toml) are in place, and `make eco1` now writes release 1.3's final
-database. Trial eco1-t20, on a copy of release-12's build (run record *ECO 1 trials on a copy of release 1.2's
-build*, which has the before-and-after table), gave these figures against release 1.3's targets:
+configuration (signoff/hatchettite_bert_eco1.toml) are in place, and `make eco1` writes release 1.3's final
+database. Trial eco1-t25 (the apply stage of commit 1c1b0bf, on release 1.2 rebuilt by `make finish` from an empty
+build folder; run record *ECO 1 trials on a copy of release 1.2's build*, which has the before-and-after table)
+gave these figures against release 1.3's targets:
 
-| target of release 1.3 | eco1-t20 |
+| target of release 1.3 | eco1-t25 |
 |---|---|
-| 1: SIGNOFF PASS of both configurations from one clean `make signoff` | not run as a release; on the trial build the ECO configuration passed 29 checks and failed clocks: the clock pin slew of u_engine0.u_gen_pipe.slot_state[0], a leaf the ECO does not touch, is 60.013 ps at TT against 60 (release 1.2: 59.978); frozen 7 of 7 with 136 removed cells and 20 added flops listed, equiv, rtl, bench, coverage (lines 98.4%, branches 96.9%), mutants and every goal pass (cells_moved 0, cells_added 426 of 760, nets_rerouted 880 of 1,300, cell area 7,087.5 of 7,284.4 um2) |
-| 2: the twelve own checks on the ECO database | eleven pass (hold buffers 1,390, inner setup +61.7 ps after the inner ECO's 4 swaps, scan-sim through all eight chains with the 20 new flops, xcheck); views-liberty-check fails on ring_out setup at SS, 5.5 ps against 5 (release 1.2: 4.5). In the later trial eco1-t24 (touched nets beside untouched clock wires routed again with two empty tracks), all twelve pass (ring_out 5.0 ps) and sign-off again fails only clocks (60.013 ps); make now rebuilds eco1-t24, and handoff/release-1.3 holds its views |
-| 3: the interface does not move | passes (`make eco1-interface-check`): no lane figure more than 0.2 ps worse, TX setup +3.0 ps at SS (3.2), lop and ring pin slews unchanged |
-| 4: LEF, SDC and Liberty views | the LEF differs from release 1.2's only in the comment line naming its database; the SDC views also differ in the reference registers of the port budgets; Liberty as in target 2 |
+| 1: SIGNOFF PASS of both configurations from one clean `make signoff` | not run as a release; on the trial build `signoff run` of the ECO configuration gave SIGNOFF PASS (31 checks): the clock pin slew of u_engine0.u_gen_pipe.slot_state[0], a leaf the ECO does not touch, is 59.987 ps at TT against 60 (release 1.2: 59.978; eco1-t20 and t24: 60.013), now that the empty tracks beside that leaf's clock wires and ring_clk's are held while the ECO routes; frozen 7 of 7 with 136 removed cells and 20 added flops listed, equiv, rtl, bench, coverage (lines 98.4%, branches 96.9%), mutants and every goal pass (cells_moved 0, cells_added 426 of 760, nets_rerouted 877 of 1,300, cell area 7,087.5 of 7,284.4 um2). Release 1.2's configuration was run on the same build only for lock, rebuilt, sdc and constrained, which passed (its seven views rebuilt byte for byte) |
+| 2: the twelve own checks on the ECO database | all twelve pass (hold buffers 1,390, inner setup +59.4 ps at SS after the inner ECO, scan-sim through all eight chains with the 20 new flops, xcheck, views-liberty-check with ring_out 4.9 ps from the flat timing against 5) |
+| 3: the interface does not move | passes (`make eco1-interface-check`): no lane figure more than 0.2 ps worse, TX setup +3.3 / +3.0 ps at SS (3.4 / 3.2), lop and ring pin slews unchanged |
+| 4: LEF, SDC and Liberty views | the LEF differs from release 1.2's only in the comment line naming its database; the SDC views too, and the shift view also names another clk_core reference register (the ECO's copy of the constraints names release 1.2's registers everywhere else); Liberty as in target 2 |
 | 5: the patched bench's named tests and mutants | pass, as before |
 
-Each miss stands in signoff/pending (rows eco1-clocks, eco1-sdc-views, eco1-lef-bytes)
-with its cause; `make signoff` therefore fails in its ECO part. runs/signoff.csv holds eco1-t20's record; no release run of release 1.3 was made.
+Each miss stands in signoff/pending (rows eco1-sdc-views, eco1-lef-bytes) with its cause. Neither sign-off nor an
+own check judges those two, so they do not fail `make signoff`. runs/signoff.csv holds eco1-t20's record, which
+eco1-t25 matched; no release run of release 1.3 was made.
 
 **Release 1.2 is commit f52d9e4, built and judged by run release-12**: `make signoff` on a clean clone of f52d9e4
 beside the lock (the limits file identical to the lock), from an empty build folder, 8 threads, no restart and no
@@ -138,16 +140,18 @@ the interface timing sheet (*Hatchettite-BERT interface timing*), the Liberty mo
 figures, scan port hold, utilization and outline, SLVT share, LEF check, Liberty model check, hold-buffer count,
 worst path inside the block), each seen to fail on a bad input.
 
-Open: nothing of release 1.2's sign-off. Of release 1.3: the clock pin slew on the untouched leaf of
-slot_state[0], the SDC views' reference registers, the LEF's comment line, and
-the release runs (two clean `make signoff`, handoff, `--release`). The weaknesses below stand.
+Open: nothing of release 1.2's sign-off. Of release 1.3: the shift SDC view's clk_core reference register, the
+LEF's and SDC views' comment line, and the release runs (two clean `make signoff`, `--record`, handoff,
+`--release`). The weaknesses below stand.
 
 Weaknesses of the bench, the checks and the flow:
 - ECO 1's detailed routing reaches no violation only with two untouched nets named in mk/eco.mk routed again
   (their pins had no access point once the router ripped them up, DRT-1231); a rebuild that differs in any way may
   stop on another pin. The ECO's new wires, through coupling in the extraction, moved ring_clk's whole tree 2.4 ps
   later at SS and the slot_state[0] leaf over 60 ps at TT with those clock wires unchanged; fixing every untouched net
-  for the router (eco1-t21) kept it from converging. The ECO repairs its new paths at global route with a 60 ps setup
+  for the router (eco1-t21) kept it from converging. Holding the empty tracks beside the clock wires that matter
+  (eco1-t25) brought the leaf to 59.987 ps, 0.013 ps under the limit: on M4 and below nothing is held, and the leaf's
+  own wire still took 0.03 fF there. The ECO repairs its new paths at global route with a 60 ps setup
   margin, which after routing left +40.8 ps on its worst path until the final stage's inner ECO.
 - ECO 1's status run takes edge c of a read-and-clear as exactly the fourth clk_core edge after the ring request;
   the fifth, which the interface allows when the request synchronizer resolves late, never occurs in zero-delay
@@ -219,7 +223,7 @@ Verilog 13, Python 3.11, rumur for `make model`, and ImageMagick's `convert` for
 | `make layout-picture` | the picture of the final routed layout at the top of this file |
 
 A CI run takes 12 to 24 minutes on a clean clone with an empty HOME, most of it the flow (global placement alone 6
-minutes at 8 threads, beside the function checks): 14.4 minutes at 6120b95 with the machine otherwise idle; 13.3 minutes at 0ba690b, which adds the ECO configuration's function checks, beside an ECO trial's detailed routing; 12.1 minutes at a6f75dc with the machine otherwise idle; 13.9 minutes at 9367ce2, beside release-12's detailed routing; 12.3 minutes at 401f41b and 12.7 at 0b45df0, beside other runs of
+minutes at 8 threads, beside the function checks): 13.0 minutes at 1c1b0bf, beside an ECO's detailed routing; 14.4 minutes at 6120b95 with the machine otherwise idle; 13.3 minutes at 0ba690b, which adds the ECO configuration's function checks, beside an ECO trial's detailed routing; 12.1 minutes at a6f75dc with the machine otherwise idle; 13.9 minutes at 9367ce2, beside release-12's detailed routing; 12.3 minutes at 401f41b and 12.7 at 0b45df0, beside other runs of
 the flow on a faster machine; 17.4 minutes at eccb177 with the machine otherwise idle; 20.9
 minutes at ab83a41 (whose change CI does not reach, as it
 stops after placement), beside release-9's own sign-off runs; 20.6 minutes at 68887ce, beside release-8's final
