@@ -199,6 +199,11 @@ Trials
        so there is no second route. Sign-off of the ECO configuration:
        SIGNOFF PASS, slot_state[0] leaf 59.987 ps at TT. nets_rerouted 877
      - none
+   * - eco1-t26
+     - ``make eco1-views``, ``make eco1-own-checks`` and ``signoff run`` from
+       commit 3f073a8 with no restart: t25's DEF and netlist byte for byte,
+       the same views, SIGNOFF PASS and all twelve own checks
+     - none
 
 Figures of the apply stage in eco1-t15, before detailed routing: 347 cells
 created (327 gates and 20 flops), 136 cells of the old cones removed, 139 new
@@ -369,11 +374,27 @@ sign-off target that ran the ECO again, which make now avoids), the dates
 of three inputs whose content had not changed were set back by hand so that
 make would not redo finished stages, and it ran on uncommitted scripts.
 
+Trial eco1-t26: the ECO again by make from committed scripts
+-------------------------------------------------------------
+
+With eco1-t25's results set aside, ``make eco1-views`` on the same release
+1.2 build ran the ECO again from commit 3f073a8's scripts and make rules,
+with no restart and no date set by hand (apply stage 3,091 violations after
+the router's first pass and 0 at its end, as in t25). Its final DEF and
+netlist are t25's byte for byte, its SPEF differs only in the date line, and
+its seven views equal those in handoff/release-1.3. ``make eco1-own-checks``
+passed all twelve own checks and the interface check, and ``signoff run``
+of the ECO configuration gave SIGNOFF PASS (31 checks; clocks 59.987 ps at
+TT, nets_rerouted 877, cells_added 426, record 20 of 20, rebuilt 7 of 7).
+Release 1.2's part of ``make signoff`` was not run on this build beyond
+lock, rebuilt, sdc and constrained.
+
 State
 -----
 
-Release 1.3 is not signed off as a release. Its database from trial
-eco1-t25, which make rebuilds, passes sign-off and every own check;
+Release 1.3 is not signed off as a release. Its database from trials
+eco1-t25 and eco1-t26 (the same layout, which make rebuilds) passes sign-off
+and every own check;
 handoff/release-1.3 holds its views. Its SDC view of mode shift names
 another clk_core reference register than release 1.2's, and its LEF and SDC
 views differ from release 1.2's in the comment line that names their

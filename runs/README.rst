@@ -331,6 +331,15 @@ one corner a session. Area is the core.
      - 0
      - 0 at the end of the one route
      - 136.836 x 205.200 (frozen)
+   * - eco1-t26, the ECO again by make, no restart
+     - 3f073a8, on the same release 1.2 build
+     - t25's final DEF and netlist byte for byte and its views; SIGNOFF PASS of the ECO configuration, all twelve own checks pass; not a release run
+     - as eco1-t25
+     -
+     - as eco1-t25
+     - 0
+     - 0 at the end of the one route
+     - 136.836 x 205.200 (frozen)
 
 Records:
 

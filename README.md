@@ -80,9 +80,11 @@ summary and read-and-clear*), plan (*Hatchettite-BERT architecture*, *ECO 1: los
 configuration (signoff/hatchettite_bert_eco1.toml) are in place, and `make eco1` writes release 1.3's final
 database. Trial eco1-t25 (the apply stage of commit 1c1b0bf, on release 1.2 rebuilt by `make finish` from an empty
 build folder; run record *ECO 1 trials on a copy of release 1.2's build*, which has the before-and-after table)
-gave these figures against release 1.3's targets:
+gave these figures against release 1.3's targets. Trial eco1-t26 then ran the ECO again by `make eco1-views`,
+`make eco1-own-checks` and `signoff run` from commit 3f073a8 with no restart on the same release 1.2 build, and
+gave t25's final DEF and netlist byte for byte, the same views and the same results:
 
-| target of release 1.3 | eco1-t25 |
+| target of release 1.3 | eco1-t25 (and eco1-t26) |
 |---|---|
 | 1: SIGNOFF PASS of both configurations from one clean `make signoff` | not run as a release; on the trial build `signoff run` of the ECO configuration gave SIGNOFF PASS (31 checks): the clock pin slew of u_engine0.u_gen_pipe.slot_state[0], a leaf the ECO does not touch, is 59.987 ps at TT against 60 (release 1.2: 59.978; eco1-t20 and t24: 60.013), now that the empty tracks beside that leaf's clock wires and ring_clk's are held while the ECO routes; frozen 7 of 7 with 136 removed cells and 20 added flops listed, equiv, rtl, bench, coverage (lines 98.4%, branches 96.9%), mutants and every goal pass (cells_moved 0, cells_added 426 of 760, nets_rerouted 877 of 1,300, cell area 7,087.5 of 7,284.4 um2). Release 1.2's configuration was run on the same build only for lock, rebuilt, sdc and constrained, which passed (its seven views rebuilt byte for byte) |
 | 2: the twelve own checks on the ECO database | all twelve pass (hold buffers 1,390, inner setup +59.4 ps at SS after the inner ECO, scan-sim through all eight chains with the 20 new flops, xcheck, views-liberty-check with ring_out 4.9 ps from the flat timing against 5) |
