@@ -83,42 +83,49 @@ Each channel runs one polynomial of ITU-T O.150, optionally inverted.
      - n
      - m
      - Built when
+     - Invert for O.150
    * - 0
      - PRBS-9
      - x^9 + x^5 + 1
      - 9
      - 5
      - always
+     - 0
    * - 1
      - PRBS-15
      - x^15 + x^14 + 1
      - 15
      - 14
      - always
+     - 1
    * - 2
      - PRBS-23
      - x^23 + x^18 + 1
      - 23
      - 18
      - always
+     - 1
    * - 3
      - PRBS-31
      - x^31 + x^28 + 1
      - 31
      - 28
      - always
+     - 1
    * - 4
      - PRBS-11
      - x^11 + x^9 + 1
      - 11
      - 9
      - POLY_COUNT >= 5
+     - 0
    * - 5
      - PRBS-20
      - x^20 + x^3 + 1
      - 20
      - 3
      - POLY_COUNT = 6
+     - 0
 
 An index of POLY_COUNT or more (6 and 7 included) runs PRBS-9, but the tables
 keep the index as written and return it on a read.
@@ -666,10 +673,23 @@ from edge 3 of its rx_fclk, counted the same way, provided that the core is
 ready. While the core is in reset or initializing the lanes accept nothing, and
 they accept again within four rx_fclk cycles after the initialization ends.
 
+From release 1.3 on, these rules also hold when rx_fclkN is still through a
+reset or the initialization. Each lane synchronizes the engine's ready gated by
+the synchronized core reset, so the core reset takes that level low at once
+rather than at a clk_core edge. A lane leaves a core reset two rx_fclk edges
+after it ends, and by then its copy of the level holds no sample from before
+the reset. The write side of a FIFO takes a reset only at an rx_fclk edge and
+keeps its pointer while the clock is still, so the read side ends its settling
+count only once a synchronized copy of the lane's two resets
+(``u_sync_write_reset``) shows the write side out of reset.
+
 The ring handshake (``hb_ring_handshake``) carries each side's reset to the
 other side through a reset synchronizer. Both sides then restart from idle, and
 each waits for the other side's request or acknowledge to be low before a new
-exchange. An access discarded by a reset gets no response.
+exchange. An access discarded by a reset gets no response. A side whose clock
+is still during a reset keeps its request or acknowledge until its first edges
+reset it, and the other side waits for that level to be low, so the ring needs
+no clock during a reset.
 
 Crossings
 ---------
@@ -692,7 +712,11 @@ Crossings
      - toggle through ``hb_sync``, one-cycle pulse in clk_core
    * - engine ready
      - clk_core to rx_fclkN
-     - ``hb_sync`` without reset
+     - ``hb_sync`` without reset, gated by the synchronized core reset from
+       release 1.3 on
+   * - RX lane resets, seen by the FIFO's read side (release 1.3 on)
+     - rx_fclkN to clk_core
+     - ``hb_sync``, one stage pair for each reset
    * - ring request and acknowledge
      - both ways
      - four-phase through ``hb_sync``
@@ -994,11 +1018,12 @@ delay of 1.0 ns that ignores clock latency, with its hold check removed.
   than two of its own edges after it first samples that signal. This leaves
   the same margin at clk_core and far more at ring_clk.
 
-ECO 1: loss summary (release 1.3)
-=================================
+ECO 1: loss summary and RX resets (release 1.3)
+===============================================
 
 Release 1.3 adds loss_seen and loss_channel to each engine's status word (see
-the status table in *Hatchettite-BERT interface*). It is made as a functional
+the status table in *Hatchettite-BERT interface*), and lets each RX lane take
+a reset while its rx_fclk is still (see `Resets`_). It is made as a functional
 ECO on release 1.2's routed database, so release 1.2 stays buildable as it
 was. Its RTL and bench are not edited. The change is kept in ``eco/`` as
 patches, which make applies to a copy under ``build/eco1/``.
@@ -1026,16 +1051,27 @@ read-and-clear that clears the overflow bit clears them. The gating keeps the
 Y registers' names in the synthesized netlist, because a plain alias of
 ``y_channel`` renames them after the new port.
 
+Each RX lane synchronizes ``core_ready && rst_n`` (``rst_n`` being the
+synchronized core reset) in place of ``core_ready``. ``ready_stale_q``, which
+held acceptance after a core reset until the copy had read low, is removed,
+and ``accept_q`` follows the copy alone. A two-bit ``hb_sync``
+(``u_sync_write_reset``) brings the lane's two RX-domain reset copies into
+clk_core, and the FIFO's read settling count passes from 2 to 3 only while
+both read high.
+
 Database change
 ---------------
 
 Synthesis of the patched RTL with the project's script gives the ECO's
-netlist. Against release 1.2's netlist it has 20 new registers (the two
-summaries) and 10 changed ones, the response register bits
-``u_ring_access.rsp_rdata`` 1 and 16 to 24, which are the registers whose
-next state now reads a new register. Their names differ only in the
-synthesis suffix (``$_DFFE_PP_`` for ``$_SDFFCE_PP0P_``), and the database keeps the
-old names. Every other register of the netlist has the same function as in
+netlist. Against release 1.2's netlist it has 28 new registers (the two
+summaries and the two lanes' ``u_sync_write_reset``), 16 changed ones and two
+removed ones (``ready_stale_q`` of each lane). Ten changed registers are the
+response register bits ``u_ring_access.rsp_rdata`` 1 and 16 to 24, and two are
+bit 0 of each FIFO's ``read_settle_q``, all of which now read a new register.
+The response bits' names differ only in the synthesis suffix (``$_DFFE_PP_``
+for ``$_SDFFCE_PP0P_``), and the database keeps the old names. The other four,
+``accept_q`` and the first stage of ``u_sync_ready`` in each lane, read no new
+register and are named to the plan (``ECO1_CHANGED`` in ``mk/eco.mk``). Every other register of the netlist has the same function as in
 release 1.2, which the equivalence check of the ECO configuration proves.
 The rest of the netlist was restructured by ABC and is not used.
 
@@ -1045,13 +1081,16 @@ steps:
 #. The plan walks the ECO netlist back from the D pin of each new and changed
    register to register outputs, and takes the gates that it meets, seeing
    through synthesis buffers. A register is changed when its cone reads a new
-   register. Each start register is matched to the database's register of
+   register or when it is named to the plan, and removed when the ECO netlist
+   has no register of its name. Each start register is matched to the database's register of
    the same name without the synthesis suffix, and the plan stops on any
    start point that it cannot match.
-#. The plan's gates and 20 scan flops (SDFHx1, LVT, like every other flop)
-   are created and connected, and the changed registers' D pins move to
-   their new cones. Gates and hold buffers of the old cones that then drive
-   nothing are removed.
+#. The plan's gates, 20 scan flops (SDFHx1, LVT, like every other flop) and
+   8 synchronizer flops (DFFHQNx1, outside the chains as in the flow) are
+   created and connected, and the changed registers' D pins move to their
+   new cones. A removed flop's successor in its scan chain takes its scan
+   input, and the flop is deleted. Gates and hold buffers of the old cones
+   that then drive nothing are removed.
 #. New cells are placed in rounds at the mean of their placed neighbours.
    A new load on a start net that drives a buffer tree joins the branch whose
    buffer is nearest. The fillers are lifted, the new cells are legalized
@@ -1064,7 +1103,9 @@ steps:
    wires, and it has taken fewer than two new flops. The shift path into the
    new flop is the one that went into B, and the new flop drives B on the
    same leaf. The leaf of ``u_engine0.u_gen_pipe.slot_state[0]`` (59.98 ps)
-   does not qualify. The chain order view is written again.
+   does not qualify. Each synchronizer flop takes the leaf of the nearest
+   scan flop whose leaf qualifies and joins no chain. The chain order view is
+   written again.
 #. Every net whose pins changed is touched. Its wires are removed and it is
    routed again globally. For the repair every other net and every start
    cell is set dont_touch, so slew, capacitance, setup and hold (13 ps at FF
@@ -1103,9 +1144,10 @@ steps:
 Plan estimates
 --------------
 
-These estimates were made from the ECO netlist before the first ECO run. The
-netlist gives 285 cone gates (371 less 86 synthesis buffers, 27.8 um2) and 20
-flops (7.3 um2) from 144 start registers.
+These estimates were made from the ECO netlist before the first ECO run with
+the RX reset change. The netlist gives 331 cone gates (297 and 34 synthesis
+buffers, 30.6 um2), 20 scan flops and 8 synchronizer flops (9.6 um2) from 156
+start registers.
 
 .. list-table::
    :header-rows: 1
@@ -1114,24 +1156,27 @@ flops (7.3 um2) from 144 start registers.
      - Estimate
      - Basis
    * - cells added
-     - 380
-     - 285 gates, 20 flops and about 75 repair and hold buffers
+     - 410
+     - 331 gates, 28 flops and about 50 repair and hold buffers
    * - cells removed
-     - 150
+     - 170
      - the per-bit response multiplexers of the 10 changed bits and their hold
-       buffers
+       buffers, the old cones of the six other changed registers, and the two
+       ``ready_stale_q`` flops with their cones
    * - nets rerouted
-     - 650
-     - the new cells' nets (about 380), the 144 start nets, the 10 old D nets,
-       about 45 scan, scan-enable and clock nets, and about 70 input nets of
+     - 720
+     - the new cells' nets (about 410), the 156 start nets, the 16 old D nets,
+       about 50 scan, scan-enable and clock nets, and about 90 input nets of
        removed cells
    * - cells moved
      - 0
      - every start cell is locked during legalization
    * - cell area added
-     - 40.6 um2
-     - 27.8 um2 of gates, 7.3 um2 of flops and 75 buffers of 0.073 um2
+     - 43.9 um2
+     - 30.6 um2 of gates, 9.6 um2 of flops and 50 buffers of 0.073 um2
 
-The ECO configuration bounds cells_added and nets_rerouted at twice these
-estimates, and raises release 1.2's cell-area bound of 7,243.8 um2 by the
-estimated 40.6 um2 to 7,284.4 um2.
+The estimates for the loss summary alone, made before its first run, were 380
+cells added, 150 removed, 650 nets rerouted and 40.6 um2. The ECO
+configuration bounds cells_added and nets_rerouted at twice the estimates, and
+raises release 1.2's cell-area bound of 7,243.8 um2 by the estimated 43.9 um2
+to 7,287.7 um2.

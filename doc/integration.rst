@@ -76,7 +76,10 @@ rst_core_n, rst_rx0_n, rst_rx1_n and rst_ring_n are asynchronous and active
 low. They are synchronized inside the block, need no order among themselves,
 and can each be asserted alone. After rst_core_n is released the engines
 initialize their tables for 128 cycles, and requests and RX segments offered
-before they are ready are ignored. The exact edges are given in
+before they are ready are ignored. From release 1.3 on, a lane's rx_fclkN
+may be still during any reset and during the initialization, as when a mapper
+lane comes up after the block. Releases 1.0 to 1.2 need rx_fclkN to run
+during every reset of the core and of its lane. The exact edges are given in
 *Hatchettite-BERT interface* (section Resets).
 
 

@@ -581,8 +581,9 @@ a clear sets loss_seen and stores its channel. Later loss events leave both
 fields until the next clear.
 
 A read-and-clear of the status word takes effect at one clk_core edge c. The
-word that it returns is the status word as it stood just before edge c. After
-edge c, loss_seen is 1 and loss_channel is the channel of the first loss event
+word that it returns is the status word as it stood just before edge c. A
+plain read (operation 0 or 3) of the status word returns it as it stood just
+before edge c as well. After edge c, loss_seen is 1 and loss_channel is the channel of the first loss event
 at edge c or later, and both are zero until such an event. An overflow at edge
 c likewise sets the overflow bit again. A loss event at edge c is therefore
 kept, and one at edge c - 1 or earlier is returned and cleared.
@@ -657,9 +658,13 @@ answered done, and read-and-clear of the counters returns the counts and starts
 them again from zero. Read-and-clear of the generator or analyzer table acts as
 a read.
 
-An access that has not completed within 1,024 clk_core cycles of reaching the
-core is answered busy and leaves the tables unchanged. The time spent waiting
-for the table initialization counts.
+An access that has not completed within 1,024 clk_core cycles is answered busy
+and leaves the tables unchanged. The cycles count from the clk_core edge at
+which the core takes the access, the third clk_core edge after the first
+clk_core edge that follows ring_clk edge L + 2, or the fourth when the request
+synchronizer resolves one edge late (L as in `Loss summary and
+read-and-clear`_). They count from that edge also when the access then waits
+for the table initialization.
 
 
 Where requests meet
@@ -734,6 +739,13 @@ Each domain can be reset alone. Edges are rising edges of the domain's clock,
 and edge 1 is the first edge at which the reset pin is sampled high. No port
 accepts a transfer while the logic behind it is in reset.
 
+From release 1.3 on, rx_fclkN may be still during any reset and during the
+table initialization. The rows for rx_fclkN below then count from its first
+edge, so a lane whose clock starts after the initialization accepts its first
+segment at the third edge of that clock. Releases 1.0 to 1.2 need rx_fclkN to
+run during every reset of the core and of its lane, or the lane can stay closed
+or deliver old segments.
+
 .. list-table::
    :header-rows: 1
 
@@ -777,6 +789,9 @@ accepts a transfer while the logic behind it is in reset.
      - ring request taken, performed after the table initialization
      - last byte sampled at ring_clk edge 2 or later
    * - rst_ring_n
+     - ring_out_valid low, a frame being sent is cut short
+     - within two ring_clk edges after the pin falls
+   * - rst_ring_n
      - node out of reset
      - after ring_clk edge 2
    * - rst_ring_n
@@ -787,7 +802,9 @@ A core reset flushes both pipelines, empties both FIFOs, drops a ring access
 in progress and reinitializes the tables, after which every word reads its
 reset value. An RX reset empties only that lane's FIFO. Segments that the core
 side reads before its synchronized copy of the reset arrives are analyzed
-normally, and no segment is delivered twice or in part. A ring reset drops the
+normally, and no segment is delivered twice or in part. From release 1.3 on
+this holds also when rx_fclkN is still during the reset, because the core side
+reads a lane's FIFO only after it has seen the lane's write side leave reset. A ring reset drops the
 frames in flight.
 
 .. list-table::

@@ -228,6 +228,63 @@ and ``pass``.
        running, a read-and-clear whose edge c is the first clk_core edge
        after the pin rises returns the fields as they were, and a loss whose
        segment entered the analyzer before the reset sets the cleared fields
+
+RX lanes with a still clock
+---------------------------
+
+From release 1.3 on, rx_fclkN may be still during a reset and the table
+initialization. The bench holds a lane's clock low through ``rx_clock_on``,
+and ``eco/tb.patch`` adds the parts below to the resets run, all on lane 1
+and engine 1, since sign-off allows twelve runs and the twelve are taken. The
+run starts with rx_fclk1 held from power-up for rx_clock_late, then makes
+release 1.2's reset checks and then the other three parts. Each part prints
+its name and ``pass``.
+Every reset pin falls at time 0, because the simulator applies an
+asynchronous reset only at an edge, and without one the reset flops of a lane
+whose clock has no edge yet would keep their power-up value. A channel is
+primed by a ring write as hunting with seven clean segments and the state on
+the sent pattern, so that one clean segment gives a reacquire event on lop1.
+Any lop1 event that no test segment explains fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Checks
+   * - rx_clock_late
+     - rx_fclk1 has no edge from power-up until about 4.7 us after the
+       resets are released, while lane 0 and both request ports carry
+       traffic. Engine 1's status word reads 0x400 before it starts. Of
+       segments with bit flips on a channel in sync at its edges 1, 2 and 3,
+       only that of edge 3 is taken, and likewise at edges 1 to 3 after
+       rst_rx1_n is held low for three of its edges. 16 segments sent from
+       its 10th edge and 16 more sent from edge 20 of the release each
+       reacquire, with the analyzer and counter words read back
+   * - rx_core_reset_still
+     - 20 segments are analyzed, rx_fclk1 stops, and rst_core_n is held low
+       for three cycles. Once the tables are initialized and 16 channels
+       written again, rx_fclk1 restarts and all 16 segments sent from its
+       10th edge reacquire. The 20 earlier channels read the reset word with
+       zero counters, and the status word reads 0x400
+   * - rx_reset_still
+     - 20 segments reacquire, rx_fclk1 stops, and rst_rx1_n is held low for
+       three clk_core cycles and released. rx_fclk1 then runs 200 edges with
+       nothing sent, and the 20 channels' analyzer and counter words are
+       unchanged
+   * - rx_core_reset_short
+     - rx_fclk1 runs 0.3 ns after clk_core, and rst_core_n is low from 0.1 to
+       0.25 ns after a clk_core edge, so an rx_fclk1 edge samples the engine's
+       ready before the core's ready register falls. Errored segments at every
+       rx_fclk1 edge until edge 2 after clk_core edge 130 are ignored (eight
+       channels in sync with three errored segments in their history, whose
+       rows are initialized late, would give a loss), and of edges 1 to 3
+       after edge 130 only that of edge 3 is taken
+
+Both edge checks require edge 3, the edge that a zero-delay simulation gives,
+and would fail on edge 4, which the interface allows when the ready
+synchronizer resolves late. A segment taken during the initialization leaves
+no trace in the tables, which the initialization overwrites, so
+rx_core_reset_short sees one only through a loss alarm up to about edge 100.
    * - ring reset
      - a read-and-clear dropped in the node by a reset asserted 2 ns after L
        leaves the fields, which the frame with its first byte at ring_clk

@@ -158,3 +158,103 @@
    end
  
  endmodule
+--- a/rtl/hb_rx_fifo.sv
++++ b/rtl/hb_rx_fifo.sv
+@@ -8,6 +8,7 @@
+ 
+   input  logic             read_clk,
+   input  logic             read_rst_n,
++  input  logic             write_ready,
+   input  logic             scan_en,
+   output logic             read_valid,
+   output logic [WIDTH-1:0] read_data,
+@@ -99,6 +100,8 @@
+   assign empty = (read_gray_q == write_gray_sync);
+   assign read_enable = !empty && (read_settle_q == 2'd3);
+ 
++  // The read side starts once write_ready shows the write side out of reset, since
++  // until then its pointer and overflow toggle can hold values from before the reset.
+   always_ff @(posedge read_clk) begin
+     if (!read_rst_n) begin
+       read_pointer_q <= '0;
+@@ -108,7 +111,7 @@
+       overflow_last_q <= 1'b0;
+       overflow <= 1'b0;
+     end else begin
+-      if (read_settle_q != 2'd3) begin
++      if (read_settle_q != 2'd3 && (read_settle_q != 2'd2 || write_ready)) begin
+         read_settle_q <= read_settle_q + 2'd1;
+       end
+       if (read_enable) begin
+--- a/rtl/hb_rx_lane.sv
++++ b/rtl/hb_rx_lane.sv
+@@ -25,9 +25,10 @@
+   logic [127:0] capture_data_q;
+   logic         write_rst_n;
+   logic         read_rst_n;
++  logic         ready_level;
+   logic         ready_sync;
+-  logic         ready_stale_q;
+   logic         accept_q;
++  logic [1:0]   write_reset_sync;
+ 
+   // capture register at the pins
+   always_ff @(posedge rx_fclk) begin
+@@ -41,33 +42,36 @@
+   assign write_rst_n = rx_rst_n && rx_core_rst_n;
+   assign read_rst_n = rst_n && core_rx_rst_n;
+ 
+-  // The ready copy has no reset so that it stays high through a reset of this lane alone.
++  // rst_n, the core reset, takes ready low at once rather than at a clk_core edge,
++  // and this side leaves a core reset two rx_fclk edges after it ends, so the copy
++  // then holds no ready from before the reset, whether or not rx_fclk ran through
++  // it. The copy has no reset so that it stays high through a reset of this lane alone.
++  assign ready_level = core_ready && rst_n;
++
+   hb_sync #(.WIDTH(1)) u_sync_ready (
+     .clk(rx_fclk),
+-    .d(core_ready),
++    .d(ready_level),
+     .q(ready_sync)
+   );
+ 
+-  // After a core reset the ready copy is not trusted until it has read low, because a
+-  // short reset pulse can release this side before the low ready has crossed.
+-  always_ff @(posedge rx_fclk) begin
+-    if (!rx_core_rst_n) begin
+-      ready_stale_q <= 1'b1;
+-    end else if (!ready_sync) begin
+-      ready_stale_q <= 1'b0;
+-    end
+-  end
+-
+   // accept_q qualifies the segment sampled at the same edge, which keeps the capture
+   // flops free of logic in front of their D pins.
+   always_ff @(posedge rx_fclk) begin
+     if (!write_rst_n) begin
+       accept_q <= 1'b0;
+     end else begin
+-      accept_q <= ready_sync && !ready_stale_q;
++      accept_q <= ready_sync;
+     end
+   end
+ 
++  // The write side takes its reset only at an rx_fclk edge, so the core side sees
++  // it through its two reset copies before reading the FIFO.
++  hb_sync #(.WIDTH(2)) u_sync_write_reset (
++    .clk(clk),
++    .d({rx_rst_n, rx_core_rst_n}),
++    .q(write_reset_sync)
++  );
++
+   hb_rx_fifo #(.WIDTH(141)) u_fifo (
+     .write_clk(rx_fclk),
+     .write_rst_n(write_rst_n),
+@@ -75,6 +79,7 @@
+     .write_data({capture_channel_q, capture_count_q, capture_data_q}),
+     .read_clk(clk),
+     .read_rst_n(read_rst_n),
++    .write_ready(&write_reset_sync),
+     .scan_en(scan_en),
+     .read_valid(seg_valid),
+     .read_data({seg_channel, seg_count, seg_data}),

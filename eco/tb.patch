@@ -1,14 +1,84 @@
 --- a/tb/hatchettite_bert_tb.sv
 +++ b/tb/hatchettite_bert_tb.sv
-@@ -112,6 +112,7 @@
+@@ -9,10 +9,10 @@
+   wire  tx_fclk0;
+   wire  tx_fclk1;
+ 
+-  logic rst_core_n = 1'b0;
+-  logic rst_rx0_n = 1'b0;
+-  logic rst_rx1_n = 1'b0;
+-  logic rst_ring_n = 1'b0;
++  logic rst_core_n = 1'b1;
++  logic rst_rx0_n = 1'b1;
++  logic rst_rx1_n = 1'b1;
++  logic rst_ring_n = 1'b1;
+ 
+   logic [1:0]        req_valid = '0;
+   logic [1:0][8:0]   req_channel = '0;
+@@ -95,6 +95,7 @@
+   real   period_ns = 1.071674;
+   real   rx_period_ns [2] = '{1.071674, 1.071674};
+   real   rx_offset_ns [2] = '{0.0, 0.0};
++  bit    rx_clock_on [2] = '{1'b1, 1'b1};
+   string test_name = "workload";
+   string section = "start";
+ 
+@@ -112,6 +113,8 @@
    `include "hb_tb_ring.svh"
    `include "hb_tb_traffic.svh"
    `include "hb_tb_control.svh"
 +  `include "hb_tb_status.svh"
++  `include "hb_tb_lane_clocks.svh"
  
    // clocks
    task automatic start_clocks();
-@@ -241,6 +242,7 @@
+@@ -123,6 +126,7 @@
+       begin
+         #(0.5 * period_ns + rx_offset_ns[0]);
+         forever begin
++          wait (rx_clock_on[0]);
+           rx_fclk0 = 1'b1;
+           #(0.5 * rx_period_ns[0]);
+           rx_fclk0 = 1'b0;
+@@ -132,6 +136,7 @@
+       begin
+         #(0.5 * period_ns + rx_offset_ns[1]);
+         forever begin
++          wait (rx_clock_on[1]);
+           rx_fclk1 = 1'b1;
+           #(0.5 * rx_period_ns[1]);
+           rx_fclk1 = 1'b0;
+@@ -167,7 +172,10 @@
+     rst_rx0_n = 1'b1;
+     rx_in_reset[0] = 1'b0;
+     rx_release_cycle[0] = rx_cycle[0];
+-    @(rx1_tick);
++    if (rx_clock_on[1])
++      @(rx1_tick);
++    else
++      @(core_tick);
+     rst_rx1_n = 1'b1;
+     rx_in_reset[1] = 1'b0;
+     rx_release_cycle[1] = rx_cycle[1];
+@@ -221,6 +229,17 @@
+     $display("run %s: clk_core %0.6f ns, rx_fclk0 at +%0.3f ns, rx_fclk1 at +%0.3f ns", test_name, period_ns,
+              rx_offset_ns[0], rx_offset_ns[1]);
+ 
++    // Every reset pin falls at time 0. The simulator applies an asynchronous reset only at
++    // an edge, and without one the reset flops of a lane whose clock has no edge yet would
++    // keep a random power-up value that the level of the pin clears in silicon.
++    rst_core_n = 1'b0;
++    rst_rx0_n = 1'b0;
++    rst_rx1_n = 1'b0;
++    rst_ring_n = 1'b0;
++
++    // the resets run starts rx_fclk1 itself
++    if (test_name == "resets")
++      rx_clock_on[1] = 1'b0;
+     start_clocks();
+     watchdog_us = 150.0;
+     fork
+@@ -241,6 +260,7 @@
        "reseed": test_reseed();
        "phases": test_phases();
        "saturation": test_saturation();
@@ -16,6 +86,295 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
+--- a/tb/hb_tb_control.svh
++++ b/tb/hb_tb_control.svh
+@@ -929,6 +929,7 @@
+ endtask
+ 
+ task automatic test_resets();
++  rx_clock_late_case();
+   rx_reset_case(0, 0);
+   rx_reset_case(1, 1);
+   for (int step = 0; step < 3; step++)
+@@ -938,4 +939,7 @@
+   core_reset_sweep();
+   for (int last_edge = 1; last_edge <= 2; last_edge++)
+     core_reset_ring_case(last_edge);
++  rx_core_reset_still_case();
++  rx_reset_still_case();
++  rx_core_reset_short_case();
+ endtask
+--- a/tb/hb_tb_lane_clocks.svh
++++ b/tb/hb_tb_lane_clocks.svh
+@@ -0,0 +1,268 @@
++// lane clocks held low and started again
++task automatic stop_rx_clock(input int lane);
++  wait_rx_tick(lane);
++  rx_clock_on[lane] = 1'b0;
++  #(rx_period_ns[lane]);
++endtask
++
++// the first rising edge comes at the lane's usual offset from clk_core
++task automatic start_rx_clock(input int lane);
++  @(posedge clk_core);
++  #(rx_offset_ns[lane]);
++  rx_clock_on[lane] = 1'b1;
++endtask
++
++// hunting with seven clean segments in a row, so that the next clean one reacquires
++task automatic prime_reacquire(input int engine, input int channel);
++  int          poly;
++  logic        invert;
++  logic [30:0] state;
++
++  poly = random_below(poly_count);
++  invert = random32();
++  state = random_state_of(poly);
++  ring_write(engine, TABLE_ANALYZER, channel, analyzer_word(poly, invert, state, 1'b0) | (64'h7 << 36));
++  source_table[engine][channel] = generator_word(poly, invert, state);
++endtask
++
++function automatic void channel_range(ref int channels [$], input int first, input int count);
++  channels.delete();
++  for (int i = 0; i < count; i++)
++    channels.push_back(first + i);
++endfunction
++
++// one segment per edge from the second lane edge after the call
++task automatic send_reacquires(input int lane, input int channels [$]);
++  foreach (channels[i])
++    push_segment(lane, channels[i], 15);
++  drain();
++endtask
++
++task automatic expect_words(input int engine, input int channels [$], input string what);
++  foreach (channels[i]) begin
++    ring_expect(engine, TABLE_ANALYZER, channels[i], what);
++    ring_expect(engine, TABLE_COUNTERS, channels[i], what);
++  end
++endtask
++
++task automatic expect_reacquired(input int engine, input int channels [$], input string what);
++  foreach (channels[i])
++    if (model_alarms[engine][channels[i]][1] != 1 || model_alarms[engine][channels[i]][0] != 0)
++      fail($sformatf("bench reference gave %0d reacquires and %0d losses on engine %0d channel %0d",
++                     model_alarms[engine][channels[i]][1], model_alarms[engine][channels[i]][0], engine,
++                     channels[i]));
++  expect_words(engine, channels, what);
++endtask
++
++// In sync, so that a segment with bit flips shows in the counters and a repeated one in both words.
++task automatic in_sync_probe(input int engine, input int channel);
++  int poly;
++
++  poly = random_below(poly_count);
++  setup_analyzer(engine, channel, poly, random32(), random_state_of(poly), 1'b1);
++endtask
++
++// segments of edges 2 and 3 after the one of edge 1, with edge 3's taken
++task automatic offer_edges_two_three(input int lane, input int channel);
++  wait_rx_tick(lane);
++  offer_segment(lane, channel, 5, 1'b0);
++  wait_rx_tick(lane);
++  offer_segment(lane, channel, 3, 1'b1);
++endtask
++
++task automatic expect_probe(input int engine, input int channel, input string what);
++  ring_expect(engine, TABLE_COUNTERS, channel, what);
++  ring_expect(engine, TABLE_ANALYZER, channel, what);
++endtask
++
++// rx_fclk1 starts once the first analyzer words are written, some 5 us after the resets
++task automatic rx_clock_late_case();
++  int first [$];
++  int second [$];
++
++  section = "resets rx_clock_late, lane 1 without a clock";
++  channel_range(first, 64, 16);
++  channel_range(second, 96, 16);
++  status_background(400, 2'b01);
++  foreach (first[i])
++    prime_reacquire(1, first[i]);
++  drain();
++  ring_expect(1, TABLE_STATUS, 0, "before rx_fclk1 starts");
++  if (rx_cycle[1] != 0)
++    fail($sformatf("rx_fclk1 gave %0d edges before the test started it", rx_cycle[1]));
++
++  // edge 1 is the first edge of rx_fclk1, and its segment is on the pins before it
++  section = "resets rx_clock_late, first segments";
++  in_sync_probe(1, 120);
++  offer_segment(1, 120, 6, 1'b0);
++  start_rx_clock(1);
++  offer_edges_two_three(1, 120);
++  if (rx_cycle[1] != 2)
++    fail($sformatf("bench: segment of edge 3 offered after rx_fclk1 edge %0d", rx_cycle[1]));
++  repeat (6) wait_rx_tick(1);
++  send_reacquires(1, first);
++  expect_reacquired(1, first, "after the first segments of a late rx_fclk1");
++  expect_probe(1, 120, "after the first edges of a late rx_fclk1");
++
++  // rx reset for three edges, the probe at edges 1 to 3 of the release and the reacquires from edge 20
++  section = "resets rx_clock_late, after an rx1 reset";
++  foreach (second[i])
++    prime_reacquire(1, second[i]);
++  in_sync_probe(1, 122);
++  rx_reset_assert(1);
++  repeat (2) wait_rx_tick(1);
++  rx_reset_release(1);
++  offer_segment(1, 122, 6, 1'b0);
++  offer_edges_two_three(1, 122);
++  repeat (16) wait_rx_tick(1);
++  send_reacquires(1, second);
++  expect_reacquired(1, second, "after an rx1 reset");
++  expect_probe(1, 122, "after the first edges of an rx1 reset release");
++  ring_expect(1, TABLE_STATUS, 0, "after the reacquires");
++  $display("resets rx_clock_late: pass");
++endtask
++
++// core reset while rx_fclk1 is still, then segments on other channels
++task automatic rx_core_reset_still_case();
++  int earlier [$];
++  int later [$];
++
++  section = "resets rx_core_reset_still, before the reset";
++  channel_range(earlier, 160, 20);
++  channel_range(later, 192, 16);
++  foreach (earlier[i])
++    prime_reacquire(1, earlier[i]);
++  send_reacquires(1, earlier);
++  expect_reacquired(1, earlier, "before the core reset");
++
++  section = "resets rx_core_reset_still, core reset";
++  stop_rx_clock(1);
++  core_reset(3);
++  foreach (later[i])
++    prime_reacquire(1, later[i]);
++  start_rx_clock(1);
++  repeat (8) wait_rx_tick(1);
++  send_reacquires(1, later);
++  expect_reacquired(1, later, "after a core reset with rx_fclk1 still");
++  expect_words(1, earlier, "for a segment sent before a core reset with rx_fclk1 still");
++  ring_expect(1, TABLE_STATUS, 0, "after a core reset with rx_fclk1 still");
++  $display("resets rx_core_reset_still: pass");
++endtask
++
++// rx1 reset while rx_fclk1 is still, then the clock alone
++task automatic rx_reset_still_case();
++  int channels [$];
++
++  // above rx_core_reset_still's channels, whose alarm counts stay for the rest of the run
++  section = "resets rx_reset_still, before the reset";
++  channel_range(channels, 224, 20);
++  foreach (channels[i])
++    prime_reacquire(1, channels[i]);
++  send_reacquires(1, channels);
++  expect_reacquired(1, channels, "after the segments");
++  foreach (channels[i])
++    if (!analyzer_table[1][channels[i]][35])
++      fail($sformatf("bench reference left channel %0d hunting", channels[i]));
++
++  section = "resets rx_reset_still, rx1 reset";
++  stop_rx_clock(1);
++  @(core_tick);
++  rst_rx1_n = 1'b0;
++  rx_in_reset[1] = 1'b1;
++  wait_cycles(3);
++  rst_rx1_n = 1'b1;
++  rx_in_reset[1] = 1'b0;
++  rx_release_cycle[1] = rx_cycle[1];
++  wait_cycles(20);
++  start_rx_clock(1);
++  repeat (200) wait_rx_tick(1);
++  expect_words(1, channels, "after an rx1 reset with rx_fclk1 still");
++  ring_expect(1, TABLE_STATUS, 0, "after an rx1 reset with rx_fclk1 still");
++  $display("resets rx_reset_still: pass");
++endtask
++
++// whether taking this segment would change the channel's words, so that a wrong take shows
++function automatic bit shows_if_taken(input int engine, input int channel, input int flips);
++  logic [63:0]  source;
++  logic [63:0]  word;
++  logic [39:0]  errors_total;
++  logic [15:0]  losses;
++  logic [127:0] data;
++  int           errors;
++  int           alarm;
++
++  source = source_table[engine][channel];
++  word = analyzer_table[engine][channel];
++  errors_total = error_table[engine][channel];
++  losses = loss_table[engine][channel];
++  data = generate_segment(source, 4'd15, 1'b0) ^ low_ones(flips);
++  analyze_segment(word, errors_total, losses, 4'd15, data, errors, alarm);
++  return word != analyzer_table[engine][channel] || errors_total != error_table[engine][channel];
++endfunction
++
++// rst_core_n low from 0.1 to 0.25 ns after a clk_core edge, no queue holding traffic
++task automatic core_reset_pulse();
++  @(posedge clk_core);
++  #(0.1);
++  rst_core_n = 1'b0;
++  #(0.15);
++  rst_core_n = 1'b1;
++  core_ready_time = 0.0;
++  core_release_cycle = core_cycle;
++  clear_tables();
++endtask
++
++// Lane 1 is moved to 0.3 ns behind clk_core, so its first edge after the pulse comes 0.05 ns after
++// the pin rises. Every edge up to edge 2 after clk_core edge 130 carries bit flips, on
++// channels in sync with three errored segments while their table rows are not yet
++// initialized, so that a segment taken in that time gives a loss.
++task automatic rx_core_reset_short_case();
++  int     primed [$];
++  int     after [3] = '{410, 411, 412};
++  int     edge_count;
++  int     offered;
++  int     flips;
++  int     channel;
++  longint edges;
++
++  section = "resets rx_core_reset_short, before the reset";
++  stop_rx_clock(1);
++  rx_offset_ns[1] = 0.3;
++  start_rx_clock(1);
++  channel_range(primed, 400, 8);
++  foreach (primed[i])
++    prime_loss(1, primed[i]);
++  drain();
++
++  section = "resets rx_core_reset_short, core reset";
++  @(core_tick);
++  wait_rx_tick(1);
++  offer_segment(1, primed[0], 1, 1'b0);
++  core_reset_pulse();
++  edge_count = 0;
++  offered = 1;
++  while (edge_count < 3) begin
++    wait_rx_tick(1);
++    edges = core_cycle + ((core_edge_time + period_ns < $realtime + 0.75 * rx_period_ns[1]) ? 1 : 0);
++    if (edges >= core_release_cycle + 130)
++      edge_count++;
++    if (edge_count == 0) begin
++      offer_segment(1, primed[offered % primed.size()], 1 + offered % 4, 1'b0);
++      offered++;
++    end else begin
++      channel = after[edge_count - 1];
++      flips = edge_count == 3 ? 3 : 7 - edge_count;
++      if (!shows_if_taken(1, channel, flips))
++        fail($sformatf("bench: the segment of edge %0d would leave channel %0d unchanged", edge_count, channel));
++      offer_segment(1, channel, flips, edge_count == 3);
++    end
++  end
++  drain();
++
++  section = "resets rx_core_reset_short, after the initialization";
++  foreach (after[i])
++    expect_probe(1, after[i], $sformatf("for the segment of edge %0d after clk_core edge 130", i + 1));
++  expect_words(1, primed, "after a short core reset");
++  ring_expect(1, TABLE_STATUS, 0, "after a short core reset");
++  $display("resets rx_core_reset_short: pass");
++endtask
 --- a/tb/hb_tb_model.svh
 +++ b/tb/hb_tb_model.svh
 @@ -7,6 +7,15 @@

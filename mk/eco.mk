@@ -53,11 +53,14 @@ ECO1_RESERVE_CLOCKS ?= ring_clk
 
 .PHONY: eco1-plan eco1
 
+# registers whose next state changes with no new register in its fan-in
+ECO1_CHANGED = u_rx_lane*.accept_q u_rx_lane*.u_sync_ready.stage1_q
+
 # The plan is written again only where its content changes, and the stage's
 # settings go to a stamp likewise, so that the ECO's database is made again
 # only when the plan, the settings, the scripts or release 1.2's database change.
 eco1-plan: eco1-synth
-	python3 eco/scripts/eco1_plan.py --old $(ECO1_START)/1_2_yosys.v --new $(ECO1_NETLIST) \
+	python3 eco/scripts/eco1_plan.py --old $(ECO1_START)/1_2_yosys.v --new $(ECO1_NETLIST) --changed '$(ECO1_CHANGED)' \
 	  --plan $(ECO1_DIR)/plan.tcl.new.$$$$ --report $(ECO1_DIR)/plan.txt.new.$$$$ && \
 	mv $(ECO1_DIR)/plan.txt.new.$$$$ $(ECO1_DIR)/plan.txt && \
 	{ cmp -s $(ECO1_DIR)/plan.tcl.new.$$$$ $(ECO1_DIR)/plan.tcl && rm $(ECO1_DIR)/plan.tcl.new.$$$$ || \

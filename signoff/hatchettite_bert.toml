@@ -50,3 +50,44 @@ built = "build/views/hatchettite_bert_pins.txt"
 [[rebuilt]]
 committed = "handoff/hatchettite_bert_chains.txt"
 built = "build/views/hatchettite_bert_chains.txt"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_rx0_n", "rst_rx1_n", "rst_ring_n"]
+reason = "each reset pin is asserted asynchronously and released through an hb_reset_sync in every domain that it resets. Logic behind a copy takes the reset only at an edge of that domain's clock, so release 1.2 needs rx_fclkN to run during every reset of the core and of its lane"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_lane*.u_fifo.write_gray_q", "u_rx_lane*.u_fifo.read_gray_q"]
+reason = "Gray-coded FIFO pointers, one bit changing per step, through a two-flop hb_sync into the other side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_lane*.u_fifo.overflow_toggle_q"]
+reason = "the overflow toggle changes once per dropped segment and is turned into a pulse after its hb_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_engine*.u_table_init.ready"]
+reason = "engine ready is a level that stays high until the next core reset, synchronized into its rx lane"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_handshake.request_q", "u_ring_handshake.ack_q"]
+reason = "four-phase request and acknowledge levels of the ring handshake, each through an hb_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_lane*.u_fifo.entry_q"]
+reason = "FIFO entries are written before the Gray write pointer moves, and read by clk_core only once that pointer has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.access_*"]
+reason = "the ring side holds the access word stable from raising its request until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_handshake.rsp_status_q", "u_ring_handshake.rsp_rdata_q"]
+reason = "the core side holds the response stable from raising its acknowledge until the request falls"

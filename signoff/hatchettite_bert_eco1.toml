@@ -30,6 +30,7 @@ reason = "ECO 1 adds the loss summary to release 1.2's routed layout, and every 
 # printed them in runs eco1-t18 to t20)
 except = [
     "u_ring_access.loss_channel*", "u_ring_access.loss_seen*",
+    "u_rx_lane*.u_sync_write_reset*", "u_rx_lane*.ready_stale_q*",
     "_78278_", "_78279_", "_78280_", "_78281_", "_78282_", "_78283_",
     "_78284_", "_78285_", "_78286_", "_78287_", "_78288_", "_78289_",
     "_78290_", "_78291_", "_78292_", "_78293_", "_78294_", "_78295_",
@@ -60,19 +61,19 @@ except = [
 figure = "cells_moved"
 max = 0
 
-# twice the plan's estimates of 380 cells and 650 nets
+# twice the plan's estimates of 410 cells and 720 nets
 [[goal]]
 figure = "cells_added"
-max = 760
+max = 820
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1300
+max = 1440
 
-# release 1.2's bound of 7,243.8 um2 and the 40.6 um2 that the plan estimates the ECO adds
+# release 1.2's bound of 7,243.8 um2 and the 43.9 um2 that the plan estimates the ECO adds
 [[goal]]
 figure = "cell_area_um2"
-max = 7284.4
+max = 7287.7
 
 # probes of bank reads and of the held ring access
 [[extra_bench]]
@@ -101,3 +102,50 @@ built = "build/eco1/views/hatchettite_bert_pins.txt"
 [[rebuilt]]
 committed = "handoff/release-1.3/hatchettite_bert_chains.txt"
 built = "build/eco1/views/hatchettite_bert_chains.txt"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_rx0_n", "rst_rx1_n", "rst_ring_n"]
+reason = "each reset pin is asserted asynchronously and released through an hb_reset_sync in every domain that it resets. Logic behind a copy takes the reset at an edge of that domain's clock, which may be still, so no other domain reads it before seeing it reset: each RX FIFO's read side waits for its lane's two RX-domain copies through u_sync_write_reset, the lane's ready level is gated by the core's copy before it crosses, and each side of the ring handshake waits for the other's level to read low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_lane*.u_fifo.write_gray_q", "u_rx_lane*.u_fifo.read_gray_q"]
+reason = "Gray-coded FIFO pointers, one bit changing per step, through a two-flop hb_sync into the other side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_lane*.u_fifo.overflow_toggle_q"]
+reason = "the overflow toggle changes once per dropped segment and is turned into a pulse after its hb_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_engine*.u_table_init.ready"]
+gated_by = ["u_rst_core_sync.rst_n*"]
+reason = "engine ready is a level that stays high until the next core reset, synchronized into its rx lane; the synchronized core reset gates it so that a core reset takes it low at once"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_rx0_sync.rst_n*", "u_rst_rx1_sync.rst_n*", "u_rst_core_rx0_sync.rst_n*", "u_rst_core_rx1_sync.rst_n*"]
+reason = "each lane's two RX-domain reset copies, levels that stay high until the next reset, each through an hb_sync into clk_core, where the FIFO's read side waits for both before it reads"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_handshake.request_q", "u_ring_handshake.ack_q"]
+reason = "four-phase request and acknowledge levels of the ring handshake, each through an hb_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_lane*.u_fifo.entry_q"]
+reason = "FIFO entries are written before the Gray write pointer moves, and read by clk_core only once that pointer has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.access_*"]
+reason = "the ring side holds the access word stable from raising its request until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_handshake.rsp_status_q", "u_ring_handshake.rsp_rdata_q"]
+reason = "the core side holds the response stable from raising its acknowledge until the request falls"

@@ -48,6 +48,7 @@ global_route -start_incremental -allow_congestion
 
 set new_cells {}
 set new_registers {}
+set new_synchronizers {}
 set touched {}
 set removed {}
 array set plan_net {}
@@ -104,8 +105,12 @@ proc find_new {name} {
 }
 
 # plan commands
-proc eco_register {name master} {
-    lappend ::new_registers [new_inst $name SDFHx1_ASAP7_75t_L]
+proc eco_register {name master kind} {
+    if {$kind eq "synchronizer"} {
+        lappend ::new_synchronizers [new_inst $name $master]
+    } else {
+        lappend ::new_registers [new_inst $name SDFHx1_ASAP7_75t_L]
+    }
 }
 
 proc eco_gate {name master} {
@@ -128,12 +133,82 @@ proc eco_d {name ref} {
     set old [$iterm getNet]
     $iterm disconnect
     $iterm connect [plan_net $ref]
-    lappend ::old_d $old
+    lappend ::old_d [$old getName]
+}
+
+# a removed scan flop's successor in its chain, with any hold buffers before
+# it, takes its scan input
+proc scan_successors {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            incr count
+        } elseif {[regexp {^(HB|BUF)} [[[$iterm getInst] getMaster] getName]]} {
+            set inner [scan_successors [[[$iterm getInst] findITerm Y] getNet]]
+            if {$inner < 0} {
+                return -1
+            }
+            incr count $inner
+        } else {
+            return -1
+        }
+    }
+    return $count
+}
+
+proc eco_remove {name} {
+    if {![info exists ::register($name)]} {
+        utl::error FLW 1008 "ECO: no register $name in the start database"
+    }
+    set flop $::register($name)
+    set scan_in [[$flop findITerm SI] getNet]
+    set output [[$flop findITerm QN] getNet]
+    set successors 0
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            set reached 1
+        } elseif {[regexp {^(HB|BUF)} [$master getName]]} {
+            set reached [scan_successors [[[$iterm getInst] findITerm Y] getNet]]
+        } else {
+            continue
+        }
+        if {$reached < 0} {
+            continue
+        }
+        if {$reached != 1} {
+            utl::error FLW 1009 "ECO: the scan path out of $name leads to $reached scan inputs"
+        }
+        $iterm disconnect
+        $iterm connect $scan_in
+        touch $scan_in
+        incr successors
+    }
+    if {$successors != 1} {
+        utl::error FLW 1009 "ECO: $name has $successors scan successors, not one"
+    }
+    foreach iterm [$flop getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            touch $net
+            lappend ::old_d [$net getName]
+        }
+    }
+    lappend ::removed [$flop getName]
+    odb::dbInst_destroy $flop
+    unset ::register($name)
 }
 
 set old_d {}
 source $::env(ECO1_PLAN)
-utl::info FLW 1010 "ECO: [llength $new_cells] cells created, [llength $new_registers] of them flops"
+utl::info FLW 1010 "ECO: [llength $new_cells] cells created, [llength $new_registers] of them scan flops and\
+    [llength $new_synchronizers] synchronizer stages"
 
 # old cones that now drive nothing
 proc sweep {net} {
@@ -154,19 +229,25 @@ proc sweep {net} {
     set inputs {}
     foreach iterm [$driver getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend inputs [$iterm getNet]
+            lappend inputs [[$iterm getNet] getName]
         }
     }
     lappend ::removed [$driver getName]
     odb::dbInst_destroy $driver
-    foreach input $inputs {
-        touch $input
-        sweep $input
+    foreach name $inputs {
+        set input [$::block findNet $name]
+        if {$input ne "NULL"} {
+            touch $input
+            sweep $input
+        }
     }
 }
-foreach net $old_d {
-    touch $net
-    sweep $net
+foreach name $old_d {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        touch $net
+        sweep $net
+    }
 }
 foreach name [dict keys $touched] {
     if {[$block findNet $name] eq "NULL"} {
@@ -174,6 +255,9 @@ foreach name [dict keys $touched] {
     }
 }
 utl::info FLW 1011 "ECO: [llength $removed] cells of the old cones removed"
+set listing [open $::env(REPORTS_DIR)/6_eco1_removed.txt w]
+puts $listing [join [lsort $removed] \n]
+close $listing
 
 # places from the placed cells that each new cell connects to
 proc place_new {} {
@@ -378,10 +462,12 @@ proc distance {a b} {
     expr {abs($ax - $bx) + abs($ay - $by)}
 }
 
-foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $new_registers] {
+# the nearest scan flop on a leaf with room, whose leaf the new flop takes
+proc take_leaf {flop} {
+    global leaf_room
     set best NULL
-    foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $new_registers $inst] >= 0} {
+    foreach inst [$::block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $::new_registers $inst] >= 0} {
             continue
         }
         set clock [[$inst findITerm CLK] getNet]
@@ -399,6 +485,12 @@ foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     incr leaf_room([$clock getName]) -1
     [$flop findITerm CLK] connect $clock
     touch $clock
+    return $best
+}
+
+foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $new_registers] {
+    set best [take_leaf $flop]
+    set clock [[$best findITerm CLK] getNet]
     set enable [[$best findITerm SE] getNet]
     [$flop findITerm SE] connect $enable
     touch $enable
@@ -409,6 +501,12 @@ foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     touch $before
     $scan_in connect [[$flop findITerm QN] getNet]
     utl::info FLW 1014 "ECO: [$flop getName] ahead of [$best getName] on [$clock getName]"
+}
+
+# synchronizer stages take a leaf and join no chain
+foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $new_synchronizers] {
+    set best [take_leaf $flop]
+    utl::info FLW 1028 "ECO: [$flop getName] on [[[$best findITerm CLK] getNet] getName]"
 }
 
 # Fillers are lifted for each legalization and put back, under their own

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import glob
 import gzip
 import os
@@ -143,6 +144,7 @@ def main():
     parser.add_argument('--new', required=True)
     parser.add_argument('--plan', required=True)
     parser.add_argument('--report', required=True)
+    parser.add_argument('--changed', default='')
     args = parser.parse_args()
 
     platform = os.path.join(os.environ['FLOW_HOME'], 'platforms/asap7/lib/NLDM')
@@ -150,18 +152,43 @@ def main():
     old = Netlist(args.old, library)
     new = Netlist(args.new, library)
 
-    # new and changed registers
+    # new, changed and removed registers
     old_bases = {register_base(name) for name in old.sequential}
+    new_bases = {register_base(name) for name in new.sequential}
     new_registers = sorted(name for name in new.sequential
                            if register_base(name) not in old_bases and not re.fullmatch(r'_\d+_', name))
     numbered = sorted(name for name in new.sequential if re.fullmatch(r'_\d+_', name))
     added = set(new_registers)
+    removed = sorted(base for base in old_bases - new_bases if not re.fullmatch(r'_\d+_', base))
+    patterns = args.changed.split()
+    for pattern in patterns:
+        if not any(fnmatch.fnmatchcase(register_base(name), pattern) for name in new.sequential - added):
+            sys.exit(f'eco1_plan: no register of both netlists matches {pattern}')
     changed = []
     for name in sorted(new.sequential - added):
         gates, starts = set(), set()
         new.cone(name, gates, starts)
-        if any(start[0] == 'reg' and start[1] in added for start in starts):
+        if any(start[0] == 'reg' and start[1] in added for start in starts) or \
+                any(fnmatch.fnmatchcase(register_base(name), pattern) for pattern in patterns):
             changed.append(name)
+
+    # synchronizer stages stay plain flops out of the scan chains, as in the flow
+    def first_stage(name):
+        return re.search(r'(^|[./])stage1_q', name) is not None
+
+    synchronizers = {name for name in new_registers if re.search(r'(^|[./])stage[12]_q', name)}
+    for name in new_registers:
+        net = new.cells[name][1].get('D')
+        for _ in range(2):
+            driver = new.driver.get(net)
+            if driver is None:
+                break
+            if driver[0] in added and first_stage(driver[0]):
+                synchronizers.add(name)
+                break
+            if not new.cells[driver[0]][0].startswith(('INV', 'BUF')):
+                break
+            net = next(iter(new.inputs(driver[0]).values()))
 
     gates, starts = set(), set()
     for name in new_registers + changed:
@@ -188,7 +215,8 @@ def main():
     gate_names = {name: f'eco1_g{index}' for index, name in enumerate(sorted(gates))}
     lines = []
     for name in new_registers:
-        lines.append(f'eco_register {{{name}}} {new.cells[name][0]}')
+        kind = 'synchronizer' if name in synchronizers else 'scan'
+        lines.append(f'eco_register {{{name}}} {new.cells[name][0]} {kind}')
     for name in sorted(gates):
         lines.append(f'eco_gate {gate_names[name]} {new.cells[name][0]}')
     for name in new_registers + sorted(gates):
@@ -204,6 +232,8 @@ def main():
                 lines.append(f'eco_output {{{instance}}} {pin} {{n:{name}/{pin}}}')
     for name in changed:
         lines.append(f'eco_d {{{register_base(name)}}} {{{reference(new.inputs(name)["D"])}}}')
+    for base in removed:
+        lines.append(f'eco_remove {{{base}}}')
     with open(args.plan, 'w') as handle:
         handle.write('\n'.join(lines) + '\n')
 
@@ -213,13 +243,17 @@ def main():
         new.cone(name, set(), set())
     buffers = len(new.buffers_seen)
     gate_area = sum(library[new.cells[name][0]]['area'] for name in gates)
-    flop_area = len(new_registers) * library['SDFHx1_ASAP7_75t_L']['area']
+    flop_area = sum(library[new.cells[name][0]]['area'] if name in synchronizers else library['SDFHx1_ASAP7_75t_L']['area']
+                    for name in new_registers)
     starting = {start for start in starts if start[0] in ('reg', 'port') and start[1] not in added}
     with open(args.report, 'w') as handle:
-        handle.write(f'new registers {len(new_registers)}\n')
+        handle.write(f'new registers {len(new_registers)}, synchronizer stages among them {len(synchronizers)}\n')
         handle.write(f'changed registers {len(changed)}\n')
         for name in changed:
             handle.write(f'  changed {name}\n')
+        handle.write(f'removed registers {len(removed)}\n')
+        for base in removed:
+            handle.write(f'  removed {base}\n')
         handle.write(f'cone gates {len(gates)}, synthesis buffers among them {sum(1 for name in gates if new.cells[name][0].startswith(BUFFERS))}, seen through at start registers {buffers}\n')
         handle.write(f'cone start points {len(starting)}\n')
         handle.write(f'cone gate area {gate_area:.3f} um2\n')
