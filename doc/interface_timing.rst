@@ -782,6 +782,13 @@ unchanged. At SS ring_clk's tree arrives 1.3 ps later (insertion 115.3 to
 ps (391.5) and lop1's 583.4 ps (576.7), all within their budgets (run record
 *ECO 1 trials on a copy of release 1.2's build*).
 
+Release 1.3 also lets rx_fclkN be still during any reset and during the table
+initialization (*Hatchettite-BERT interface*, Resets). The lane timing does
+not change: the lanes' capture and FIFO write registers keep their clocks and
+their D paths from the pins. The lane and pin figures of the ECO with this mend have not
+been measured yet (``make eco1-interface-check`` was not run on trial
+eco1-t27).
+
 What was run
 ============
 

@@ -97,9 +97,84 @@ simulation gives, and the interface's edge 4 would fail them.
 Plan
 ----
 
-PLAN
+``make eco1-plan`` synthesizes the patched RTL and compares it with release
+1.2's netlist. The planner (eco/scripts/eco1_plan.py) now also takes the
+registers that ``ECO1_CHANGED`` in mk/eco.mk names, whose next state changes
+with no new register in their fan-in (``accept_q`` and the first stage of
+``u_sync_ready`` in each lane), lists the registers that the ECO netlist no
+longer has, and marks new flops as synchronizer stages as the flow does. It
+found 28 new registers (8 of them synchronizer stages), 16 changed ones
+(``read_settle_q[0]`` of each FIFO among them; bit 1 keeps its function) and
+2 removed ones, with 331 cone gates (34 synthesis buffers, 30.6 um2) and 9.6
+um2 of flops from 156 start registers. The estimates of *ECO 1: loss summary
+and RX resets* in *Hatchettite-BERT architecture* were written from it before
+the first run: 410 cells added, 170 removed, 720 nets rerouted and 43.9 um2,
+so the ECO configuration's bounds are now 820 cells, 1,440 nets and
+7,287.7 um2 (before: 380, 650 and 40.6 um2 for the loss summary alone).
+
+The apply stage (eco/scripts/eco1_apply.tcl) creates the synchronizer flops
+as the netlist's DFFHQNx1, each on the leaf of the nearest scan flop whose
+leaf qualifies, and outside the chains. For a removed flop, the successor in
+its chain (through any hold buffers) takes its scan input, and the flop and
+its dead cone go. Nets of the old cones are now swept by name, because a
+removed flop's output net can be destroyed while its input cone is swept.
 
 Trial
 -----
 
-TRIAL
+Trial eco1-t27 ran ``make eco1`` from commit 4ffe861 with the apply stage's
+later changes below, on release 1.2 rebuilt by ``make finish`` from an empty
+build folder on this machine (76 minutes in the last session's machine, 2 hours
+42 minutes here, the router's first pass again leaving 14,033 violations). The
+first attempt stopped in the repair: the gate that now drives each
+``u_sync_ready`` first stage had 268.7 ps of slew at that flop's D pin against
+250, and the repair could not buffer before a dont_touch start cell::
+
+  [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_rx_lane1.u_sync_ready.stage1_q$_DFF_P_/D' is dont_touch. Cannot insert a buffer.
+  [ERROR RSZ-3006] Failed to insert buffer before loads for net eco1_net_488
+
+The changed registers are now left open to the repair, and the stage stops
+(FLW-1029) if the repair resizes one; it resized none. The second attempt ran
+the apply and final stages in 84 minutes::
+
+  [INFO FLW-1010] ECO: 359 cells created, 20 of them scan flops and 8 synchronizer stages
+  [INFO FLW-1011] ECO: 150 cells of the old cones removed
+  [INFO FLW-1027] ECO: 560 obstructions, 3921.8 um, on empty tracks beside 21 untouched clock nets
+  [INFO FLW-1025] ECO: 0 touched signal nets beside untouched clock wires routed again with 2 empty tracks
+
+Detailed routing converged in one route (2,968 violations after the first
+optimization pass, then 157, 1 and 0). The apply stage now writes its
+removed cells (reports 6_eco1_removed.txt): the 136 of the loss summary's
+trials, the two ``ready_stale_q`` flops and 12 gates, which the ECO
+configuration's frozen exceptions now list.
+
+``signoff run`` of the ECO configuration on eco1-t27 (build/signoff/eco1_t27,
+8 jobs) was started before the views were rebuilt, so its rebuilt check could
+not run. By the end of this record's session it had given:
+
+``SIGNOFF FAIL ... 28 passed; failed: crossings, rebuilt, record``, in 35
+minutes. Passed among the 28: lock, design, bench (12 runs), coverage, mutants,
+gatesim, equiv, rtl, structure, frozen 7 of 7 (150 removed cells and 30
+clock-tree changes listed), placement, routing, drc, lvs, slack (setup +3.1 ps,
+hold +7.5 ps), clocks (worst clock-pin slew 59.976 ps at TT against 60), sdc,
+constrained, exceptions, power (177.04 mW), ir (1.64%) and goals 8 of 8
+(cells_moved 0, cells_added 436 of 820, nets_rerouted 922 of 1,440, cell area
+7,087.4 of 7,287.7 um2). The three failures:
+
+* crossings: below, fixed.
+* rebuilt: no views were written.
+* record: excepted_endpoints 2,420 against the 2,404 of runs/signoff.csv (eco1-t20's
+  rows), the exceptions of the 8 new synchronizer flops. A ``--record`` run
+  renews that row at the release.
+
+The first crossing search found the synchronized core reset's new path into
+each lane's ``u_sync_ready`` first stage as a crossing of its own. It is now
+listed with scheme reset and its reason, and ``signoff run --only crossings``
+then passed 12 of 12 (build/signoff/t27_cross).
+
+Not run on eco1-t27: ``make eco1-views`` and ``make eco1-handoff`` (so
+handoff/release-1.3 still holds eco1-t25's views, and the chain order there
+still lists the two ``ready_stale_q`` flops), the twelve own checks and
+``make eco1-interface-check``, and a whole ``signoff run`` after the views.
+Release 1.2's configuration was run on this build for lock and crossings
+only (crossings moved out of the common file), both passing.

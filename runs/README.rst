@@ -340,6 +340,15 @@ one corner a session. Area is the core.
      - 0
      - 0 at the end of the one route
      - 136.836 x 205.200 (frozen)
+   * - eco1-t27, the ECO with the RX lanes' reset mend
+     - 4ffe861 with the repair opened to the changed registers, on release 1.2 rebuilt from an empty build folder
+     - one detailed route; 28 sign-off checks pass (clocks 59.976 ps, goals: cells_added 436, nets_rerouted 922); crossings fixed after it, rebuilt and record not met (no views; the record's excepted endpoints); own checks not run
+     - +3.1 (signoff)
+     -
+     - +7.5 (signoff)
+     - 0
+     - 0 at the end of the one route
+     - 136.836 x 205.200 (frozen)
 
 Records:
 
@@ -364,6 +373,7 @@ Records:
 * `Release 1.2 at global route: the hold buffers' cause and the SRAM clocks (census-1.1, r12-a, r12-b, r12-c) <2026-12-22-release-12-global-route.rst>`_
 * `Release 1.2, the inner ECO and the release runs (r12-e, release-11, release-12) <2026-12-23-release-1.2.rst>`_
 * `ECO 1 trials on a copy of release 1.2's build (eco1-t1 to eco1-t24) <2026-12-23-eco1-trials.rst>`_
+* `ECO 1 with the RX lane resets (eco1-t27) <2026-12-24-eco1-rx-resets.rst>`_
 
 ``signoff.csv`` is written by ``signoff run --record`` (run r12-c's, on its
 final database with its views in handoff/; release-7's, release-8's and

@@ -22,12 +22,15 @@ vars = { SIGNOFF_MODE = "shift" }
 [frozen]
 start = "build/flow/results/asap7/hatchettite_bert/row12/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "ECO 1 adds the loss summary to release 1.2's routed layout, and every start cell, pin and clock buffer stays where it was"
-# clock_tree: the 20 flops of the loss summary, each on an existing clk_core
-# leaf. placement: the 109 gates of the old fan-in cones of the ten changed
-# rsp_rdata registers that the ECO's logic replaced, and the 27 placement
-# buffers that drove only them, removed once dead (names as the frozen check
-# printed them in runs eco1-t18 to t20)
+reason = "ECO 1 adds the loss summary and the RX lanes' reset mend to release 1.2's routed layout, and every start cell, pin and clock buffer stays where it was"
+# clock_tree: the 20 flops of the loss summary and the 8 of u_sync_write_reset,
+# each on an existing clk_core leaf, and the two ready_stale_q flops that leave
+# their rx_fclk leaves. placement: the two ready_stale_q flops, the 109 gates of
+# the old fan-in cones of the ten changed rsp_rdata registers that the ECO's
+# logic replaced and the 27 placement buffers that drove only them (names as the
+# frozen check printed them in runs eco1-t18 to t20), and the 12 gates of the
+# old cones of accept_q, read_settle_q[0] and ready_stale_q (names from the apply
+# stage's list of removed cells in trial eco1-t27)
 except = [
     "u_ring_access.loss_channel*", "u_ring_access.loss_seen*",
     "u_rx_lane*.u_sync_write_reset*", "u_rx_lane*.ready_stale_q*",
@@ -54,6 +57,8 @@ except = [
     "place15607", "place15608", "place15942", "place15943", "place15944", "place15945",
     "place15946", "place15947", "place15948", "place15949", "place15950", "place15951",
     "place16162", "place16163", "place16164", "place16165",
+    "_73980_", "_73982_", "_76120_", "_76122_", "_87030_", "_87031_",
+    "_87032_", "_87033_", "_87174_", "_87175_", "_87176_", "_87186_",
 ]
 
 # the ECO moves no start cell
@@ -124,6 +129,11 @@ scheme = "synchroniser"
 from = ["u_engine*.u_table_init.ready"]
 gated_by = ["u_rst_core_sync.rst_n*"]
 reason = "engine ready is a level that stays high until the next core reset, synchronized into its rx lane; the synchronized core reset gates it so that a core reset takes it low at once"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_core_sync.rst_n"]
+reason = "the synchronized core reset gates the engine ready on its way into each lane's ready synchronizer, so that a core reset takes that level low at once rather than at a clk_core edge; it reaches only the first stage of u_sync_ready"
 
 [[crossing]]
 scheme = "synchroniser"

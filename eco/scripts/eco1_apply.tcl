@@ -134,6 +134,7 @@ proc eco_d {name ref} {
     $iterm disconnect
     $iterm connect [plan_net $ref]
     lappend ::old_d [$old getName]
+    lappend ::changed_registers $::register($name)
 }
 
 # a removed scan flop's successor in its chain, with any hold buffers before
@@ -206,6 +207,7 @@ proc eco_remove {name} {
 }
 
 set old_d {}
+set changed_registers {}
 source $::env(ECO1_PLAN)
 utl::info FLW 1010 "ECO: [llength $new_cells] cells created, [llength $new_registers] of them scan flops and\
     [llength $new_synchronizers] synchronizer stages"
@@ -634,12 +636,25 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 1
     }
 }
+
+# The changed registers stay open to the repair, which can only buffer a new
+# net before a dont_touch load (RSZ-3006 on the u_sync_ready first stage in
+# trial eco1-t27), and the stage stops if the repair resized one.
+foreach inst $changed_registers {
+    set master_before([$inst getName]) [[$inst getMaster] getName]
+    $inst setDoNotTouch 0
+}
 source $::env(HB_SCRIPTS)/hold_repair.tcl
 repair_design
 repair_timing -setup -setup_margin $::env(ECO1_SETUP_MARGIN_PS) -skip_pin_swap -skip_gate_cloning
 unset_dont_use [hb_hold_cells]
 repair_timing -hold -hold_margin $::env(ECO1_HOLD_MARGIN_PS)
 set_dont_use [hb_hold_cells]
+foreach inst $changed_registers {
+    if {[[$inst getMaster] getName] ne $master_before([$inst getName])} {
+        utl::error FLW 1029 "ECO: the repair resized [$inst getName]"
+    }
+}
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
 }

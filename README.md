@@ -72,29 +72,37 @@ otherwise. Release 1.1's figures (runs release-9 and release-10) are in the tabl
 
 ## Status
 
-**Release 1.3, ECO 1 (the loss summary in each engine's status word), is in progress on release 1.2 and not
-signed off. Release 1.2 stays the released design, and the figures under Targets and results are still
-release-12's (commit f52d9e4).** ECO 1's specification (*Hatchettite-BERT interface*, status table and *Loss
-summary and read-and-clear*), plan (*Hatchettite-BERT architecture*, *ECO 1: loss summary*), review
-(*Hatchettite-BERT design review*, E1 to E18), RTL and testbench patches (eco/), planner, apply and final stages, and
-configuration (signoff/hatchettite_bert_eco1.toml) are in place, and `make eco1` writes release 1.3's final
-database. Trial eco1-t25 (the apply stage of commit 1c1b0bf, on release 1.2 rebuilt by `make finish` from an empty
-build folder; run record *ECO 1 trials on a copy of release 1.2's build*, which has the before-and-after table)
-gave these figures against release 1.3's targets. Trial eco1-t26 then ran the ECO again by `make eco1-views`,
-`make eco1-own-checks` and `signoff run` from commit 3f073a8 with no restart on the same release 1.2 build, and
-gave t25's final DEF and netlist byte for byte, the same views and the same results:
+**Release 1.3, ECO 1 on release 1.2, is in progress and not signed off as a release. It adds the loss summary to
+each engine's status word and lets each RX lane take a reset while its rx_fclk is still. Release 1.2 stays the
+released design, and the figures under Targets and results are still release-12's (commit f52d9e4).**
 
-| target of release 1.3 | eco1-t25 (and eco1-t26) |
-|---|---|
-| 1: SIGNOFF PASS of both configurations from one clean `make signoff` | not run as a release; on the trial build `signoff run` of the ECO configuration gave SIGNOFF PASS (31 checks): the clock pin slew of u_engine0.u_gen_pipe.slot_state[0], a leaf the ECO does not touch, is 59.987 ps at TT against 60 (release 1.2: 59.978; eco1-t20 and t24: 60.013), now that the empty tracks beside that leaf's clock wires and ring_clk's are held while the ECO routes; frozen 7 of 7 with 136 removed cells and 20 added flops listed, equiv, rtl, bench, coverage (lines 98.4%, branches 96.9%), mutants and every goal pass (cells_moved 0, cells_added 426 of 760, nets_rerouted 877 of 1,300, cell area 7,087.5 of 7,284.4 um2). Release 1.2's configuration was run on the same build only for lock, rebuilt, sdc and constrained, which passed (its seven views rebuilt byte for byte) |
-| 2: the twelve own checks on the ECO database | all twelve pass (hold buffers 1,390, inner setup +59.4 ps at SS after the inner ECO, scan-sim through all eight chains with the 20 new flops, xcheck, views-liberty-check with ring_out 4.9 ps from the flat timing against 5) |
-| 3: the interface does not move | passes (`make eco1-interface-check`): no lane figure more than 0.2 ps worse, TX setup +3.3 / +3.0 ps at SS (3.4 / 3.2), lop and ring pin slews unchanged |
-| 4: LEF, SDC and Liberty views | the LEF differs from release 1.2's only in the comment line naming its database; the SDC views too, and the shift view also names another clk_core reference register (the ECO's copy of the constraints names release 1.2's registers everywhere else); Liberty as in target 2 |
-| 5: the patched bench's named tests and mutants | pass, as before |
+Release 1.2's RX lanes take a reset only while rx_fclk runs: a lane whose clock starts after the block has left
+reset never accepts, and a core or RX reset with the clock still makes the FIFO deliver old segments. ECO 1 now
+mends this (*Hatchettite-BERT architecture*, Resets and *ECO 1: loss summary and RX resets*; *Hatchettite-BERT
+interface*, Resets): each lane synchronizes the engine ready gated by the synchronized core reset and drops
+ready_stale_q, and the FIFO's read side starts only once a synchronized copy of the lane's two resets
+(u_sync_write_reset) shows the write side out of reset. The ring handshake needed no change. Every flop but the
+synchronizers stays scanned. The resets run of the patched bench gains four parts (rx_clock_late,
+rx_core_reset_still, rx_reset_still, rx_core_reset_short), which fail on the RTL with the loss summary alone and pass
+with the mend; five hand mutations of the mend are each caught (run record *ECO 1 with the RX lane resets*).
+
+ECO 1's specification, plan, review (*Hatchettite-BERT design review*, E1 to E18, written for the loss summary),
+patches (eco/), planner, apply and final stages, and configuration (signoff/hatchettite_bert_eco1.toml) are in
+place, and `make eco1` writes release 1.3's final database. Trial eco1-t27 (commit 4ffe861 with the repair opened to
+the changed registers, on release 1.2 rebuilt by `make finish` from an empty build folder; run record *ECO 1 with
+the RX lane resets*) applied both changes in one detailed route:
+
+| target of release 1.3 | eco1-t27 (both changes) | eco1-t25 and t26 (loss summary alone) |
+|---|---|---|
+| 1: SIGNOFF PASS of both configurations from one clean `make signoff` | not run as a release. On the trial build `signoff run` of the ECO configuration, started before the views were written, passed 28 checks: frozen, equiv, rtl, bench, coverage, mutants, gatesim, slack (setup +3.1 ps, hold +7.5 ps), clocks (59.976 ps at TT against 60), drc, lvs, ir 1.64% and goals (cells_moved 0, cells_added 436 of 820, nets_rerouted 922 of 1,440, cell area 7,087.4 of 7,287.7 um2). It failed crossings, then fixed by listing the core reset's path into u_sync_ready (12 of 12 on rerun), rebuilt (no views written), and record (excepted endpoints 2,420 against 2,404, from the 8 new synchronizer flops). No whole run gives SIGNOFF PASS yet | SIGNOFF PASS of the ECO configuration on the trial build (31 checks; clocks 59.987 ps at TT on the slot_state[0] leaf against 60; cells_added 426, nets_rerouted 877, cell area 7,087.5 um2) |
+| 2: the twelve own checks on the ECO database | not run | all twelve pass (hold buffers 1,390, inner setup +59.4 ps at SS, scan-sim with the 20 new flops, xcheck, views-liberty-check with ring_out 4.9 ps from the flat timing) |
+| 3: the interface does not move | not run | passes: no lane figure more than 0.2 ps worse, TX setup +3.3 / +3.0 ps at SS, lop and ring pin slews unchanged |
+| 4: LEF, SDC and Liberty views | views not written; handoff/release-1.3 holds eco1-t25's | the LEF and SDC views differ from release 1.2's in their comment line, and the shift view names another clk_core reference register |
+| 5: the patched bench's named tests and mutants | pass: bench 12 runs, coverage lines 98.4% and branches 96.9%, mutants, gatesim (eco1-t27's sign-off run and CI) | pass |
 
 Each miss stands in signoff/pending (rows eco1-sdc-views, eco1-lef-bytes) with its cause. Neither sign-off nor an
-own check judges those two, so they do not fail `make signoff`. runs/signoff.csv holds eco1-t20's record, which
-eco1-t25 matched; no release run of release 1.3 was made.
+own check judges those two, so they do not fail `make signoff`. runs/signoff.csv holds eco1-t20's record; no release
+run of release 1.3 was made.
 
 **Release 1.2 is commit f52d9e4, built and judged by run release-12**: `make signoff` on a clean clone of f52d9e4
 beside the lock (the limits file identical to the lock), from an empty build folder, 8 threads, no restart and no
@@ -142,11 +150,25 @@ the interface timing sheet (*Hatchettite-BERT interface timing*), the Liberty mo
 figures, scan port hold, utilization and outline, SLVT share, LEF check, Liberty model check, hold-buffer count,
 worst path inside the block), each seen to fail on a bad input.
 
-Open: nothing of release 1.2's sign-off. Of release 1.3: the shift SDC view's clk_core reference register, the
-LEF's and SDC views' comment line, and the release runs (two clean `make signoff`, `--record`, handoff,
-`--release`). The weaknesses below stand.
+The interface also states the ring output during a ring reset (reset table), the invert setting that sends the
+ITU-T O.150 signal of each sequence (*Hatchettite-BERT architecture*, polynomial table), the clk_core edge from
+which the busy timer counts (*Ring accesses*) and the word that a plain status read returns (*Loss summary and
+read-and-clear*); these describe what every release does.
+
+Open: the RX reset mend of release 1.3 is not signed off: a whole `signoff run` of the ECO configuration after
+`make eco1-views` and `make eco1-handoff` (with `--record` for the record row), the twelve own checks and
+`make eco1-interface-check` on eco1-t27 were not run. Nothing of release 1.2's sign-off is open, except that release 1.2 needs rx_fclkN to run during every reset of the
+core and of its lane (stated in the interface and the integration notes). Of release 1.3: the shift SDC view's clk_core
+reference register, the LEF's and SDC views' comment line, and the release runs (two clean `make signoff`,
+`--record`, handoff, `--release`). The weaknesses below stand.
 
 Weaknesses of the bench, the checks and the flow:
+- The lane-clock parts of the resets run require the first segment at rx_fclk edge 3, the edge a zero-delay
+  simulation gives; edge 4, which the interface allows when the ready synchronizer resolves late, would fail them.
+  rx_core_reset_short sees a segment wrongly taken during the table initialization only through a loss alarm, up to
+  about edge 100 of the initialization, because the initialization overwrites the tables. The resets run now ends
+  at 116 us of simulated time against its 150 us watchdog. The mend's own logic drew one mutant in the sign-off
+  draw (caught); five hand mutations were tried, all caught.
 - ECO 1's detailed routing reaches no violation only with two untouched nets named in mk/eco.mk routed again
   (their pins had no access point once the router ripped them up, DRT-1231); a rebuild that differs in any way may
   stop on another pin. The ECO's new wires, through coupling in the extraction, moved ring_clk's whole tree 2.4 ps
@@ -224,8 +246,9 @@ Verilog 13, Python 3.11, rumur for `make model`, and ImageMagick's `convert` for
 | `make hold-census` | the hold buffers by endpoint class and by stage, and the hold check at the endpoints they serve, at FF on `REPORT_ODB`; a report with no bound |
 | `make layout-picture` | the picture of the final routed layout at the top of this file |
 
-A CI run takes 12 to 24 minutes on a clean clone with an empty HOME, most of it the flow (global placement alone 6
-minutes at 8 threads, beside the function checks): 13.2 minutes at 61a7c41 with the machine otherwise idle; 13.0 minutes at 1c1b0bf, beside an ECO's detailed routing; 14.4 minutes at 6120b95 with the machine otherwise idle; 13.3 minutes at 0ba690b, which adds the ECO configuration's function checks, beside an ECO trial's detailed routing; 12.1 minutes at a6f75dc with the machine otherwise idle; 13.9 minutes at 9367ce2, beside release-12's detailed routing; 12.3 minutes at 401f41b and 12.7 at 0b45df0, beside other runs of
+A CI run takes 12 to 28 minutes on a clean clone with an empty HOME, most of it the flow (global placement alone 6
+minutes at 8 threads, beside the function checks): 27.8 minutes at 4ffe861, on a slower machine beside release 1.2's
+final stage and an ECO run; 13.2 minutes at 61a7c41 with the machine otherwise idle; 13.0 minutes at 1c1b0bf, beside an ECO's detailed routing; 14.4 minutes at 6120b95 with the machine otherwise idle; 13.3 minutes at 0ba690b, which adds the ECO configuration's function checks, beside an ECO trial's detailed routing; 12.1 minutes at a6f75dc with the machine otherwise idle; 13.9 minutes at 9367ce2, beside release-12's detailed routing; 12.3 minutes at 401f41b and 12.7 at 0b45df0, beside other runs of
 the flow on a faster machine; 17.4 minutes at eccb177 with the machine otherwise idle; 20.9
 minutes at ab83a41 (whose change CI does not reach, as it
 stops after placement), beside release-9's own sign-off runs; 20.6 minutes at 68887ce, beside release-8's final
