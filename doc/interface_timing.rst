@@ -771,23 +771,19 @@ Release 1.3
 ===========
 
 Release 1.3 (ECO 1) adds loss_seen and loss_channel to each engine's status
-word, which software reads over the ring as before; no port, pin or budget
-changes, and the fields exist from release 1.3 on (*Hatchettite-BERT
-interface*, *Loss summary and read-and-clear*). The figures above stay
-release 1.2's until a release run of release 1.3 renews them. On trial
-eco1-t25's database ``make eco1-interface-check`` found no lane figure more
-than 0.2 ps worse than release 1.2's and the alarm and ring pin slews
-unchanged. At SS ring_clk's tree arrives 1.3 ps later (insertion 115.3 to
-147.9 ps; 2.4 ps later in trial eco1-t20), ring_out's latest change is 396.5
-ps (391.5) and lop1's 583.4 ps (576.7), all within their budgets (run record
-*ECO 1 trials on a copy of release 1.2's build*).
+word, which software reads over the ring as before, and lets rx_fclkN be
+still during any reset and during the table initialization (*Hatchettite-BERT
+interface*, Resets and *Loss summary and read-and-clear*). No port, pin or
+budget changes: the lanes' capture and FIFO write registers keep their clocks
+and their D paths from the pins. The figures above stay release 1.2's until a
+release run of release 1.3 renews them. On the database of run eco1-t28
+(trial eco1-t27, both changes) ``make eco1-interface-check`` found no lane
+figure more than 0.1 ps worse than release 1.2's and the alarm and ring pin
+slews unchanged. At SS ring_clk's tree arrives up to 0.7 ps later (insertion
+114.8 to 147.3 ps), ring_out's latest change is 392.8 ps (391.5) and lop1's
+582.7 ps (576.7), all within their budgets (run record *ECO 1 with the RX lane
+resets*).
 
-Release 1.3 also lets rx_fclkN be still during any reset and during the table
-initialization (*Hatchettite-BERT interface*, Resets). The lane timing does
-not change: the lanes' capture and FIFO write registers keep their clocks and
-their D paths from the pins. The lane and pin figures of the ECO with this mend have not
-been measured yet (``make eco1-interface-check`` was not run on trial
-eco1-t27).
 
 What was run
 ============

@@ -172,9 +172,112 @@ each lane's ``u_sync_ready`` first stage as a crossing of its own. It is now
 listed with scheme reset and its reason, and ``signoff run --only crossings``
 then passed 12 of 12 (build/signoff/t27_cross).
 
-Not run on eco1-t27: ``make eco1-views`` and ``make eco1-handoff`` (so
-handoff/release-1.3 still holds eco1-t25's views, and the chain order there
-still lists the two ``ready_stale_q`` flops), the twelve own checks and
-``make eco1-interface-check``, and a whole ``signoff run`` after the views.
-Release 1.2's configuration was run on this build for lock and crossings
-only (crossings moved out of the common file), both passing.
+Views, own checks and the whole sign-off run (eco1-t28)
+------------------------------------------------------
+
+Run eco1-t28 took eco1-t27's final database as it stood, with commit 804c852
+checked out on the same build and no restart (``make eco1`` found the
+database up to date). ``make eco1-views`` wrote the views in 18 minutes and
+``make eco1-handoff`` copied the seven views into handoff/release-1.3; the
+per-lane reports there were then copied from the own checks' lane report.
+Then, side by side, ``make eco1-own-checks`` (4 threads, 47 minutes) and
+``signoff run signoff/hatchettite_bert_eco1.toml -j 8 --record --out
+build/signoff/eco1_t27b`` (36 minutes).
+
+``SIGNOFF PASS hatchettite_bert_eco1: 30 passed; not applicable: antenna,
+levels, faults, record`` (the record check does not apply to a run that
+writes the record). Among the 30: lock, rebuilt 7 of 7 on the views now in
+handoff/release-1.3, crossings 12 of 12, frozen 7 of 7, equiv, rtl, bench 18
+of 18, coverage (lines 98.4%, branches 96.9%), mutants (100%, control logic
+95%), gatesim 24 of 24, drc, lvs, slack, clocks 28 of 28, sdc, constrained,
+exceptions, power, ir and goals 8 of 8. runs/signoff.csv's rows for
+hatchettite_bert_eco1 are now this run's: excepted_endpoints 2,420 (2,404
+before), timed endpoints 32,058, synthesized cells 50,109.
+
+All twelve own checks and ``make eco1-interface-check`` passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (release-12)
+     - eco1-t25 (loss summary alone)
+     - eco1-t28 (both changes)
+   * - setup at SS / FF, mode func (signoff)
+     - +3.2 / +11.0 ps
+     - +3.0 / +11.0 ps
+     - +3.1 / +11.0 ps
+   * - hold at SS / FF (signoff)
+     - +17.2 / +7.5 ps
+     - +17.8 / +6.5 ps
+     - +17.2 / +7.5 ps
+   * - clock pin slew at TT, worst (signoff)
+     - 59.98 ps
+     - 59.987 ps
+     - 59.976 ps (slot_state[0]; none of 7,113 pins over 60)
+   * - worst clk_core path inside the block at SS
+     - +69.0 ps
+     - +59.4 ps
+     - +62.5 ps
+   * - RX capture setup / hold at SS, worst of both lanes
+     - +152.7 / +102.2 ps
+     - +152.7 / +102.2 ps
+     - +152.7 / +102.2 ps (no pin worse)
+   * - TX setup / hold at SS, tx0 and tx1
+     - +3.4, +3.2 / +25.3, +30.9 ps
+     - +3.3, +3.0 / +25.2, +30.9 ps
+     - +3.3, +3.1 / +25.2, +30.9 ps (no pin more than 0.1 ps worse)
+   * - lop0 / lop1 / ring_out pin slew at SS
+     - 102.7 / 140.0 / 100.5 ps
+     - 102.7 / 140.0 / 100.5 ps
+     - 102.7 / 140.0 / 100.5 ps
+   * - ring_clk insertion at SS (earliest, latest)
+     - 114.2, 146.6 ps
+     - 115.3, 147.9 ps
+     - 114.8, 147.3 ps
+   * - ring_out's Liberty setup at SS against the flat timing (limit 5 ps)
+     -
+     - 4.9 ps
+     - 4.8 ps
+   * - power (signoff, TT) / static IR drop
+     - 176.99 mW / 1.64%
+     - 177.03 mW / 1.64%
+     - 177.04 mW / 1.64%
+   * - cell area / wire length
+     - 7,054.7 um2 / 477,558 um
+     - 7,087.5 um2 / 485,500 um
+     - 7,087.4 um2 / 485,012 um
+   * - hold buffers
+     - 1,390
+     - 1,390
+     - 1,398
+   * - scan chains (flops)
+     - 6,999
+     - 7,019
+     - 7,017
+
+The ring_clk and interface figures are from the own checks' reports
+(build/eco1/reports), the rest from the sign-off run. ring_out's latest
+change after ring_clk is 392.8 ps at SS and lop1's 582.7 ps (release 1.2:
+391.5 and 576.7 ps). The 8 new hold buffers are the apply stage's, on the
+new paths.
+
+Against release 1.2's views: the LEF and the pin order differ only in their
+first line; the chain order has the 20 loss-summary flops and no
+``ready_stale_q`` (each RX chain one flop shorter, 1,281); the SDC of mode
+func differs in its first line and in the 8 synchronizer stages added to the
+crossings' max-delay and hold false-path lists; that of mode shift also
+names u_tx_lane1.pin_data[56] for the clk_core port budgets (release 1.2:
+pin_data[58]; signoff/pending row eco1-sdc-views); the Liberty models differ
+in their timing figures.
+
+``make views`` on release 1.2's final database of the same build wrote
+release 1.2's views again (15 minutes), and ``signoff run`` of release 1.2's
+configuration with only lock, rebuilt, crossings, constrained and sdc
+(build/signoff/rel_t27) passed all five: rebuilt 7 of 7 against the views in
+handoff/, so the rebuild of release 1.2 on this machine gave its views byte
+for byte.
+
+Not run: a release run of release 1.3 (two clean ``make signoff`` runs,
+``--release``). On this machine a clean build of release 1.2 and the ECO
+takes over four hours.

@@ -349,6 +349,15 @@ one corner a session. Area is the core.
      - 0
      - 0 at the end of the one route
      - 136.836 x 205.200 (frozen)
+   * - eco1-t28, views, own checks and a whole sign-off run on eco1-t27's database, no restart
+     - 804c852, on the same build
+     - views and handoff/release-1.3; SIGNOFF PASS of the ECO configuration with --record (30 checks), all twelve own checks and the interface check pass; not a release run
+     - +3.1 (signoff)
+     -
+     - +7.5 at FF (signoff); 1,398 hold buffers
+     - 0
+     - 0 at the end of the one route
+     - 136.836 x 205.200 (frozen)
 
 Records:
 
@@ -373,14 +382,14 @@ Records:
 * `Release 1.2 at global route: the hold buffers' cause and the SRAM clocks (census-1.1, r12-a, r12-b, r12-c) <2026-12-22-release-12-global-route.rst>`_
 * `Release 1.2, the inner ECO and the release runs (r12-e, release-11, release-12) <2026-12-23-release-1.2.rst>`_
 * `ECO 1 trials on a copy of release 1.2's build (eco1-t1 to eco1-t24) <2026-12-23-eco1-trials.rst>`_
-* `ECO 1 with the RX lane resets (eco1-t27) <2026-12-24-eco1-rx-resets.rst>`_
+* `ECO 1 with the RX lane resets (eco1-t27, eco1-t28) <2026-12-24-eco1-rx-resets.rst>`_
 
 ``signoff.csv`` is written by ``signoff run --record`` (run r12-c's, on its
 final database with its views in handoff/; release-7's, release-8's and
 release-9's runs had written the file before it); the sign-off's record check
 compares later runs with it, and release-11 and release-12 matched it. Its
 rows for hatchettite_bert_eco1 were written by ``signoff run --record`` of
-the ECO configuration on eco1-t20's final database.
+the ECO configuration on eco1-t27's final database (run eco1-t28).
 
 ``layout_place_row12.png`` is the placement density of run place-2 with the
 macros of both engines, ``layout_grt_row12.png`` the global-routed block of run
@@ -393,7 +402,8 @@ and r12-c (whose routes release-12 has), were drawn by ``make
 layout-picture`` (flow/scripts/layout_final.tcl), as was
 ``layout_final_eco1_t25.png``, the final database of trial eco1-t25 (ECO 1
 on release 1.2's routes; the new flops lie about 95 um from the west edge, among the ring access logic,
-and are not told apart in the picture).
+and are not told apart in the picture), and ``layout_final_eco1_t27.png``, the final
+database of trial eco1-t27 (ECO 1 with the RX lanes' reset mend; it looks the same at this size).
 
 Since release-1 the RTL is frozen: it is the RTL of commit c49f286, which no
 report, review finding or failing test of the full pass asked to change.

@@ -21,17 +21,17 @@ hatchettite_bert_eco1,bench_full_load_end_ns,9849.5
 hatchettite_bert_eco1,bench_full_load_start_ns,6640.9
 hatchettite_bert_eco1,bench_throughput_gbps,238.88
 hatchettite_bert_eco1,bench_tx_latency_cycles,5
-hatchettite_bert_eco1,cell_area_um2,7087.53
+hatchettite_bert_eco1,cell_area_um2,7087.37
 hatchettite_bert_eco1,core_area_um2,28078.7
 hatchettite_bert_eco1,die_area_um2,28822.2
-hatchettite_bert_eco1,excepted_endpoints,2404
+hatchettite_bert_eco1,excepted_endpoints,2420
 hatchettite_bert_eco1,exceptions,14
-hatchettite_bert_eco1,hold_slack_ns,0.00651
+hatchettite_bert_eco1,hold_slack_ns,0.007533
 hatchettite_bert_eco1,max_delays_ns,1
 hatchettite_bert_eco1,multicycles,-1
 hatchettite_bert_eco1,period_ns,1.07167
-hatchettite_bert_eco1,power_mw,177.035
-hatchettite_bert_eco1,setup_slack_ns,0.003033
-hatchettite_bert_eco1,synth_cells,50401
-hatchettite_bert_eco1,timed_endpoints,32050
-hatchettite_bert_eco1,wire_length_um,485495
+hatchettite_bert_eco1,power_mw,177.042
+hatchettite_bert_eco1,setup_slack_ns,0.003073
+hatchettite_bert_eco1,synth_cells,50109
+hatchettite_bert_eco1,timed_endpoints,32058
+hatchettite_bert_eco1,wire_length_um,485012

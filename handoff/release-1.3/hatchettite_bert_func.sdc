@@ -4323,6 +4323,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_rx_lane0.u_fifo.u_sync_write_gray.stage1_q[2]$_DFF_P_}]\
            [get_cells {u_rx_lane0.u_fifo.u_sync_write_gray.stage1_q[3]$_DFF_P_}]\
            [get_cells {u_rx_lane0.u_sync_ready.stage1_q$_DFF_P_}]\
+           [get_cells {u_rx_lane0.u_sync_write_reset.stage1_q[0]$_DFF_P_}]\
+           [get_cells {u_rx_lane0.u_sync_write_reset.stage1_q[1]$_DFF_P_}]\
            [get_cells {u_rx_lane1.u_fifo.u_sync_overflow.stage1_q$_DFF_P_}]\
            [get_cells {u_rx_lane1.u_fifo.u_sync_read_gray.stage1_q[0]$_DFF_P_}]\
            [get_cells {u_rx_lane1.u_fifo.u_sync_read_gray.stage1_q[1]$_DFF_P_}]\
@@ -4332,7 +4334,9 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_rx_lane1.u_fifo.u_sync_write_gray.stage1_q[1]$_DFF_P_}]\
            [get_cells {u_rx_lane1.u_fifo.u_sync_write_gray.stage1_q[2]$_DFF_P_}]\
            [get_cells {u_rx_lane1.u_fifo.u_sync_write_gray.stage1_q[3]$_DFF_P_}]\
-           [get_cells {u_rx_lane1.u_sync_ready.stage1_q$_DFF_P_}]] 1000.0000
+           [get_cells {u_rx_lane1.u_sync_ready.stage1_q$_DFF_P_}]\
+           [get_cells {u_rx_lane1.u_sync_write_reset.stage1_q[0]$_DFF_P_}]\
+           [get_cells {u_rx_lane1.u_sync_write_reset.stage1_q[1]$_DFF_P_}]] 1000.0000
 set_false_path -hold\
     -from [list [get_cells {u_ring_handshake.rsp_rdata_q[0]$_DFFE_PP_}]\
            [get_cells {u_ring_handshake.rsp_rdata_q[10]$_DFFE_PP_}]\
@@ -6748,6 +6752,8 @@ set_false_path -hold\
            [get_cells {u_rx_lane0.u_fifo.u_sync_write_gray.stage1_q[2]$_DFF_P_}]\
            [get_cells {u_rx_lane0.u_fifo.u_sync_write_gray.stage1_q[3]$_DFF_P_}]\
            [get_cells {u_rx_lane0.u_sync_ready.stage1_q$_DFF_P_}]\
+           [get_cells {u_rx_lane0.u_sync_write_reset.stage1_q[0]$_DFF_P_}]\
+           [get_cells {u_rx_lane0.u_sync_write_reset.stage1_q[1]$_DFF_P_}]\
            [get_cells {u_rx_lane1.u_fifo.u_sync_overflow.stage1_q$_DFF_P_}]\
            [get_cells {u_rx_lane1.u_fifo.u_sync_read_gray.stage1_q[0]$_DFF_P_}]\
            [get_cells {u_rx_lane1.u_fifo.u_sync_read_gray.stage1_q[1]$_DFF_P_}]\
@@ -6757,7 +6763,9 @@ set_false_path -hold\
            [get_cells {u_rx_lane1.u_fifo.u_sync_write_gray.stage1_q[1]$_DFF_P_}]\
            [get_cells {u_rx_lane1.u_fifo.u_sync_write_gray.stage1_q[2]$_DFF_P_}]\
            [get_cells {u_rx_lane1.u_fifo.u_sync_write_gray.stage1_q[3]$_DFF_P_}]\
-           [get_cells {u_rx_lane1.u_sync_ready.stage1_q$_DFF_P_}]]
+           [get_cells {u_rx_lane1.u_sync_ready.stage1_q$_DFF_P_}]\
+           [get_cells {u_rx_lane1.u_sync_write_reset.stage1_q[0]$_DFF_P_}]\
+           [get_cells {u_rx_lane1.u_sync_write_reset.stage1_q[1]$_DFF_P_}]]
 ###############################################################################
 # Environment
 ###############################################################################

@@ -72,13 +72,14 @@ otherwise. Release 1.1's figures (runs release-9 and release-10) are in the tabl
 
 ## Status
 
-**Release 1.3, ECO 1 on release 1.2, is in progress and not signed off as a release. It adds the loss summary to
-each engine's status word and lets each RX lane take a reset while its rx_fclk is still. Release 1.2 stays the
-released design, and the figures under Targets and results are still release-12's (commit f52d9e4).**
+**Release 1.3, ECO 1 on release 1.2, is signed off on a trial build and not yet released: no release run of it was
+made. It adds the loss summary to each engine's status word and lets each RX lane take a reset while its rx_fclk is
+still. Release 1.2 stays the released design, and the figures under Targets and results are still release-12's
+(commit f52d9e4).**
 
 Release 1.2's RX lanes take a reset only while rx_fclk runs: a lane whose clock starts after the block has left
-reset never accepts, and a core or RX reset with the clock still makes the FIFO deliver old segments. ECO 1 now
-mends this (*Hatchettite-BERT architecture*, Resets and *ECO 1: loss summary and RX resets*; *Hatchettite-BERT
+reset never accepts, and a core or RX reset with the clock still makes the FIFO deliver old segments. ECO 1 mends
+this (*Hatchettite-BERT architecture*, Resets and *ECO 1: loss summary and RX resets*; *Hatchettite-BERT
 interface*, Resets): each lane synchronizes the engine ready gated by the synchronized core reset and drops
 ready_stale_q, and the FIFO's read side starts only once a synchronized copy of the lane's two resets
 (u_sync_write_reset) shows the write side out of reset. The ring handshake needed no change. Every flop but the
@@ -89,20 +90,21 @@ with the mend; five hand mutations of the mend are each caught (run record *ECO 
 ECO 1's specification, plan, review (*Hatchettite-BERT design review*, E1 to E18, written for the loss summary),
 patches (eco/), planner, apply and final stages, and configuration (signoff/hatchettite_bert_eco1.toml) are in
 place, and `make eco1` writes release 1.3's final database. Trial eco1-t27 (commit 4ffe861 with the repair opened to
-the changed registers, on release 1.2 rebuilt by `make finish` from an empty build folder; run record *ECO 1 with
-the RX lane resets*) applied both changes in one detailed route:
+the changed registers, on release 1.2 rebuilt by `make finish` from an empty build folder) applied both changes in
+one detailed route; run eco1-t28 (commit 804c852 on the same build, no restart) wrote its views, ran the own checks
+and gave **SIGNOFF PASS** of the ECO configuration (run record *ECO 1 with the RX lane resets*):
 
-| target of release 1.3 | eco1-t27 (both changes) | eco1-t25 and t26 (loss summary alone) |
+| target of release 1.3 | eco1-t28, on eco1-t27's database (both changes) | eco1-t25 and t26 (loss summary alone) |
 |---|---|---|
-| 1: SIGNOFF PASS of both configurations from one clean `make signoff` | not run as a release. On the trial build `signoff run` of the ECO configuration, started before the views were written, passed 28 checks: frozen, equiv, rtl, bench, coverage, mutants, gatesim, slack (setup +3.1 ps, hold +7.5 ps), clocks (59.976 ps at TT against 60), drc, lvs, ir 1.64% and goals (cells_moved 0, cells_added 436 of 820, nets_rerouted 922 of 1,440, cell area 7,087.4 of 7,287.7 um2). It failed crossings, then fixed by listing the core reset's path into u_sync_ready (12 of 12 on rerun), rebuilt (no views written), and record (excepted endpoints 2,420 against 2,404, from the 8 new synchronizer flops). No whole run gives SIGNOFF PASS yet | SIGNOFF PASS of the ECO configuration on the trial build (31 checks; clocks 59.987 ps at TT on the slot_state[0] leaf against 60; cells_added 426, nets_rerouted 877, cell area 7,087.5 um2) |
-| 2: the twelve own checks on the ECO database | not run | all twelve pass (hold buffers 1,390, inner setup +59.4 ps at SS, scan-sim with the 20 new flops, xcheck, views-liberty-check with ring_out 4.9 ps from the flat timing) |
-| 3: the interface does not move | not run | passes: no lane figure more than 0.2 ps worse, TX setup +3.3 / +3.0 ps at SS, lop and ring pin slews unchanged |
-| 4: LEF, SDC and Liberty views | views not written; handoff/release-1.3 holds eco1-t25's | the LEF and SDC views differ from release 1.2's in their comment line, and the shift view names another clk_core reference register |
-| 5: the patched bench's named tests and mutants | pass: bench 12 runs, coverage lines 98.4% and branches 96.9%, mutants, gatesim (eco1-t27's sign-off run and CI) | pass |
+| 1: SIGNOFF PASS of both configurations from one clean `make signoff` | not run as a release. On the trial build `signoff run --record` of the ECO configuration gave SIGNOFF PASS (30 checks): rebuilt 7 of 7, crossings 12 of 12, frozen 7 of 7, equiv, rtl, bench 18 of 18, coverage (lines 98.4%, branches 96.9%), mutants, gatesim, drc, lvs, slack (setup +3.1 ps at SS, hold +7.5 ps at FF), clocks (59.976 ps at TT against 60), power 177.04 mW, ir 1.64% and goals (cells_moved 0, cells_added 436 of 820, nets_rerouted 922 of 1,440, cell area 7,087.4 of 7,287.7 um2) | SIGNOFF PASS of the ECO configuration on the trial build (31 checks; clocks 59.987 ps at TT on the slot_state[0] leaf against 60; cells_added 426, nets_rerouted 877, cell area 7,087.5 um2) |
+| 2: the twelve own checks on the ECO database | all twelve pass (hold buffers 1,398, inner setup +62.5 ps at SS, scan-sim of all 8 chains, xcheck, views-liberty-check with ring_out 4.8 ps from the flat timing) | all twelve pass (hold buffers 1,390, inner setup +59.4 ps at SS, scan-sim with the 20 new flops, xcheck, views-liberty-check with ring_out 4.9 ps from the flat timing) |
+| 3: the interface does not move | passes: no lane figure more than 0.1 ps worse, TX setup +3.3 / +3.1 ps at SS, lop and ring pin slews unchanged | passes: no lane figure more than 0.2 ps worse, TX setup +3.3 / +3.0 ps at SS, lop and ring pin slews unchanged |
+| 4: LEF, SDC and Liberty views | in handoff/release-1.3; the LEF and SDC views differ from release 1.2's in their comment line, and the shift view names another clk_core reference register (pin_data[56]) | the same, with pin_data[49] |
+| 5: the patched bench's named tests and mutants | pass: bench 12 runs, coverage lines 98.4% and branches 96.9%, mutants, gatesim (eco1-t28's sign-off run and CI) | pass |
 
 Each miss stands in signoff/pending (rows eco1-sdc-views, eco1-lef-bytes) with its cause. Neither sign-off nor an
-own check judges those two, so they do not fail `make signoff`. runs/signoff.csv holds eco1-t20's record; no release
-run of release 1.3 was made.
+own check judges those two, so they do not fail `make signoff`. runs/signoff.csv holds eco1-t28's record of the ECO
+configuration; no release run of release 1.3 was made.
 
 **Release 1.2 is commit f52d9e4, built and judged by run release-12**: `make signoff` on a clean clone of f52d9e4
 beside the lock (the limits file identical to the lock), from an empty build folder, 8 threads, no restart and no
@@ -155,12 +157,10 @@ ITU-T O.150 signal of each sequence (*Hatchettite-BERT architecture*, polynomial
 which the busy timer counts (*Ring accesses*) and the word that a plain status read returns (*Loss summary and
 read-and-clear*); these describe what every release does.
 
-Open: the RX reset mend of release 1.3 is not signed off: a whole `signoff run` of the ECO configuration after
-`make eco1-views` and `make eco1-handoff` (with `--record` for the record row), the twelve own checks and
-`make eco1-interface-check` on eco1-t27 were not run. Nothing of release 1.2's sign-off is open, except that release 1.2 needs rx_fclkN to run during every reset of the
-core and of its lane (stated in the interface and the integration notes). Of release 1.3: the shift SDC view's clk_core
-reference register, the LEF's and SDC views' comment line, and the release runs (two clean `make signoff`,
-`--record`, handoff, `--release`). The weaknesses below stand.
+Open: nothing of release 1.2's sign-off is open, except that release 1.2 needs rx_fclkN to run during every reset of
+the core and of its lane (stated in the interface and the integration notes). Of release 1.3: the release runs (two
+clean `make signoff`, `--record`, handoff, `--release`), the shift SDC view's clk_core reference register, and the
+LEF's and SDC views' comment line. The weaknesses below stand.
 
 Weaknesses of the bench, the checks and the flow:
 - The lane-clock parts of the resets run require the first segment at rx_fclk edge 3, the edge a zero-delay
