@@ -174,7 +174,7 @@ Weaknesses of the bench, the checks and the flow:
   stop on another pin. The ECO's new wires, through coupling in the extraction, moved ring_clk's whole tree 2.4 ps
   later at SS and the slot_state[0] leaf over 60 ps at TT with those clock wires unchanged; fixing every untouched net
   for the router (eco1-t21) kept it from converging. Holding the empty tracks beside the clock wires that matter
-  (eco1-t25) brought the leaf to 59.987 ps, 0.013 ps under the limit: on M4 and below nothing is held, and the leaf's
+  (eco1-t25) brought the leaf to 59.987 ps, 0.013 ps under the limit, and to 59.976 ps with the reset mend (eco1-t27): on M4 and below nothing is held, and the leaf's
   own wire still took 0.03 fF there. The ECO repairs its new paths at global route with a 60 ps setup
   margin, which after routing left +40.8 ps on its worst path until the final stage's inner ECO.
 - ECO 1's status run takes edge c of a read-and-clear as exactly the fourth clk_core edge after the ring request;
@@ -246,8 +246,8 @@ Verilog 13, Python 3.11, rumur for `make model`, and ImageMagick's `convert` for
 | `make hold-census` | the hold buffers by endpoint class and by stage, and the hold check at the endpoints they serve, at FF on `REPORT_ODB`; a report with no bound |
 | `make layout-picture` | the picture of the final routed layout at the top of this file |
 
-A CI run takes 12 to 28 minutes on a clean clone with an empty HOME, most of it the flow (global placement alone 6
-minutes at 8 threads, beside the function checks): 27.8 minutes at 4ffe861, on a slower machine beside release 1.2's
+A CI run takes 12 to 29 minutes on a clean clone with an empty HOME, most of it the flow (global placement alone 6
+minutes at 8 threads, beside the function checks): 28.3 minutes at 0a595b2 with a slower machine otherwise idle; 27.8 minutes at 4ffe861, on a slower machine beside release 1.2's
 final stage and an ECO run; 13.2 minutes at 61a7c41 with the machine otherwise idle; 13.0 minutes at 1c1b0bf, beside an ECO's detailed routing; 14.4 minutes at 6120b95 with the machine otherwise idle; 13.3 minutes at 0ba690b, which adds the ECO configuration's function checks, beside an ECO trial's detailed routing; 12.1 minutes at a6f75dc with the machine otherwise idle; 13.9 minutes at 9367ce2, beside release-12's detailed routing; 12.3 minutes at 401f41b and 12.7 at 0b45df0, beside other runs of
 the flow on a faster machine; 17.4 minutes at eccb177 with the machine otherwise idle; 20.9
 minutes at ab83a41 (whose change CI does not reach, as it
