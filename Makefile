@@ -24,7 +24,7 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(HB_RESULTS)/$(HB_VARIANT)/3_place.odb --out build/signoff/early
 
 # .ci/run runs the two halves side by side
-ci-function: lock model-test cases-check xcheck unit function-mutants function-eco1
+ci-function: lock model-test cases-check gap-cases xcheck unit function-mutants function-eco1
 
 ci-flow: place flow-check early
 

@@ -197,7 +197,7 @@ $(HB_RESULTS)/2_2_floorplan_macro.odb: \
   $(call hb_stamp,macro_place,$(HB_MACRO_ARRANGEMENT) $(HB_MACRO_CHANNEL) $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y))
 $(HB_RESULTS)/2_3_floorplan_tapcell.odb: \
   $(call hb_stamp,tapcell,$(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y))
-$(HB_RESULTS)/2_4_floorplan_pdn.odb: $(HB_SCRIPTS)/post_pdn.tcl $(HB_SCRIPTS)/m7_reserve.tcl $(HB_SCRIPTS)/supply_connect.tcl $(HB_SCRIPTS)/pdn.tcl \
+$(HB_RESULTS)/2_4_floorplan_pdn.odb: $(HB_SCRIPTS)/post_pdn.tcl $(HB_SCRIPTS)/m7_reserve.tcl $(HB_SCRIPTS)/pdn_via_enclosure.tcl $(HB_SCRIPTS)/supply_connect.tcl $(HB_SCRIPTS)/pdn.tcl \
   $(HB_SCRIPTS)/channel_rows.tcl $(call hb_stamp,pdn,$(HB_CHANNEL_ROWS) $(HB_CHANNEL_ROW_MARGIN_UM))
 $(HB_RESULTS)/3_3_place_gp.odb: \
   $(call hb_stamp,global_place,$(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN))
@@ -209,7 +209,7 @@ $(HB_RESULTS)/4_1_cts.odb: $(HB_SCRIPTS)/cts_setup.tcl $(HB_SCRIPTS)/cts_finish.
   $(HB_SCRIPTS)/supply_connect.tcl $(HB_SCRIPTS)/hold_repair.tcl $(HB_SCRIPTS)/scan_restitch.tcl \
   $(HB_SCRIPTS)/channel_rows.tcl $(HB_SDC_FILE) \
   $(call hb_stamp,cts,$(CTS_ARGS) $(HOLD_SLACK_MARGIN) $(SETUP_SLACK_MARGIN) $(HB_PORT_BUFFER_REACH_UM) $(HB_PORT_BUFFER_CELL) $(HB_CLOCK_LEAF_SLEW_PS) $(HB_HOLD_CELLS) $(HB_SRAM_BUFFER_REACH_UM) $(HB_SRAM_BUFFER_INSET_UM) $(HB_SCAN_LEAF_BAND_UM) $(HB_SCAN_FLOP_BAND_UM))
-$(HB_RESULTS)/5_1_grt.odb: $(HB_SCRIPTS)/groute_setup.tcl $(HB_SCRIPTS)/groute_finish.tcl $(HB_SCRIPTS)/hold_repair.tcl \
+$(HB_RESULTS)/5_1_grt.odb: $(HB_SCRIPTS)/groute_setup.tcl $(HB_SCRIPTS)/pdn_gap_guard.tcl $(HB_SCRIPTS)/groute_finish.tcl $(HB_SCRIPTS)/hold_repair.tcl \
   $(HB_SCRIPTS)/sram_clk_routes.tcl $(HB_SDC_FILE) \
   $(call hb_stamp,global_route,$(HB_GRT_ADJUST) $(SLEW_MARGIN) $(HB_GRT_HOLD_MARGIN) $(HB_HOLD_CELLS) $(HB_SRAM_CLK_ROUTE_RATIO) $(HB_SRAM_CLK_ROUTE_FLOOR_UM))
 $(HB_RESULTS)/5_2_route.odb: $(HB_SCRIPTS)/route_eco.tcl $(HB_SCRIPTS)/tx_eco.tcl $(HB_SCRIPTS)/report_setup.tcl \

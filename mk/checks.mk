@@ -60,3 +60,34 @@ hold-buffer-check: export HB_HOLD_BUFFER_LIMIT ?= 2270
 hold-buffer-lines = ^[A-Za-z0-9_]+ +[0-9]+ hold buffers$$|^total +[0-9]+ hold buffers among [0-9]+ standard cells, [0-9.]+%$$|^hold buffer check (passed|failed)
 hold-buffer-check:
 	@$(call checks-openroad,hold-buffer-check,flow/scripts/check_hold_buffers.tcl,$(hold-buffer-lines))
+
+# M1 to M3 gaps by edge length (design rule manual, Table 3.12.1) over the whole
+# GDS of the database's stage. Every line must be the script's own, and the last
+# one must say that the check passed.
+PYTHON_EXE ?= python3
+GAP_GDS ?= $(patsubst %.odb,%.gds,$(ODB))
+gap-lines = ^M[123]\.S\.[1-5] gap [0-9]+ nm: [0-9]+ misses, least ([0-9.]+ nm|-)$$|^  M[123]\.S\.[1-5] [0-9.]+ nm at |^gap check (passed|failed)$$
+
+.PHONY: gap-check gap-cases
+gap-check:
+	@test -r "$(GAP_GDS)" || { echo "gap-check: cannot read GAP_GDS=$(GAP_GDS)"; exit 1; }
+	@mkdir -p $(CHECKS_BUILD)
+	@timeout $(CHECKS_TIME_LIMIT) $(PYTHON_EXE) flow/scripts/check_gaps.py $(GAP_GDS) hatchettite_bert \
+	  --threads $(CHECKS_THREADS) > $(CHECKS_BUILD)/gap-check.log 2>&1; \
+	status=$$?; \
+	grep -v '^  ' $(CHECKS_BUILD)/gap-check.log; \
+	[ $$status -ne 124 ] || { echo "gap-check: ran past $(CHECKS_TIME_LIMIT) s"; exit 1; }; \
+	unknown=$$(grep -v -E -e '$(gap-lines)' $(CHECKS_BUILD)/gap-check.log | head -n 1); \
+	[ -z "$$unknown" ] || { echo "gap-check: unexpected line: $$unknown"; exit 1; }; \
+	[ $$status -eq 0 ] && tail -n 1 $(CHECKS_BUILD)/gap-check.log | grep -q '^gap check passed$$' || \
+	  { echo "gap-check: failed, see $(CHECKS_BUILD)/gap-check.log"; exit 1; }
+
+# the gap check on small layouts with one gap under each rule, a good one and a broken file
+gap-cases:
+	@mkdir -p $(CHECKS_BUILD)/gap-cases
+	@timeout $(CHECKS_TIME_LIMIT) $(PYTHON_EXE) tests/gaps/run_gap_cases.py flow/scripts/check_gaps.py \
+	  $(CHECKS_BUILD)/gap-cases > $(CHECKS_BUILD)/gap-cases.log 2>&1; \
+	status=$$?; \
+	cat $(CHECKS_BUILD)/gap-cases.log; \
+	[ $$status -eq 0 ] && tail -n 1 $(CHECKS_BUILD)/gap-cases.log | grep -q '^gap cases passed$$' || \
+	  { echo "gap-cases: failed"; exit 1; }

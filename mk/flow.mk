@@ -75,3 +75,5 @@ flow-check: place
 	  RUN_SCRIPT=$(HB_INPUTS)/flow/scripts/flow_check.tcl RUN_LOG_NAME_STEM=3_8_flow_check
 	$(call hb_orfs,$(HB_VARIANT)) run \
 	  RUN_SCRIPT=$(HB_INPUTS)/flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_8_check_floorplan
+	$(call hb_orfs,$(HB_VARIANT)) run \
+	  RUN_SCRIPT=$(HB_INPUTS)/flow/scripts/check_v7_cases.tcl RUN_LOG_NAME_STEM=3_8_check_v7_cases

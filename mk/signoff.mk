@@ -1,6 +1,6 @@
 SIGNOFF_OUT ?= build/signoff/full
 OWN_CHECKS ?= xcheck scan-sim lane-report clock-report port-hold-report hold-near-report inner-setup-report util-check vt-check hold-buffer-check \
-  views-lef-check views-liberty-check
+  views-lef-check views-liberty-check gap-check
 FINAL_ODB = $(HB_RESULTS)/$(HB_VARIANT)/6_final.odb
 
 .PHONY: signoff own-checks signoff-run

@@ -1,6 +1,10 @@
 source $::env(HB_SCRIPTS)/hold_repair.tcl
 source $::env(HB_SCRIPTS)/sram_clk_routes.tcl
 
+# signal wires 25 nm from the short edges of the supply grid's M3 via pads
+source $::env(HB_SCRIPTS)/pdn_gap_guard.tcl
+utl::info FLW 1035 "Guarded [hb_pdn_gap_guard {M3}] M3 pads of the supply grid's vias."
+
 # clock nets route on M5 and above, signals on M2 to M7
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-$::env(MAX_ROUTING_LAYER)
 
