@@ -9,9 +9,9 @@
 -set rx_outside(0) [at_mean_arrival rx_fclk0]
 -set rx_outside(1) [at_mean_arrival rx_fclk1]
 +
-+# ECO 1 keeps release 1.2's references where it can: the registers nearest the
-+# mean clock arrival in release 1.2's final layout, so that release 1.3's views
-+# name the same pins. The ECO's new clk_core flops and rerouted leaves move the mean by
++# ECO 1 keeps the references of release-12's layout where it can: the registers
++# nearest the mean clock arrival there (release 1.2 rebuilt with the mended supply
++# grid picks others). The ECO's new clk_core flops and rerouted leaves move the mean by
 +# a fraction of a picosecond, and at_mean_arrival would pick other registers.
 +# Where at_mean_arrival gives no reference pin (before the tree), neither does this.
 +proc at_release_register {clock pin_name} {
@@ -30,7 +30,7 @@
 +    }
 +    return [lreplace $words [expr {$at + 1}] [expr {$at + 1}] [lindex $pins 0]]
 +}
-+# In mode shift, release 1.2's clk_core register (u_tx_lane1.pin_data[58])
++# In mode shift, release-12's clk_core register (u_tx_lane1.pin_data[58])
 +# left the ports' budgets 6.7 ps short against the new mean at SS (sign-off's
 +# sdc check, trial eco1-t25), so there they count from the register nearest
 +# the mean, as in release 1.2.

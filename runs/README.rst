@@ -358,6 +358,24 @@ one corner a session. Area is the core.
      - 0
      - 0 at the end of the one route
      - 136.836 x 205.200 (frozen)
+   * - grid-1, release 1.2's flow with the supply grid mended and the M3 supply pads guarded, from an empty build folder on a new machine
+     - d924145
+     - final database, views into handoff/, own checks (all but the gap check pass: 15,174 M1 gaps), SIGNOFF PASS with --record (29 checks)
+     - +3.0 (signoff)
+     -
+     - +8.4 at FF (signoff); 1,328 hold buffers
+     - 0
+     - 0 after seven iterations (15,452 after the first)
+     - 136.836 x 205.200 (frozen)
+   * - grid-eco1, ECO 1 on grid-1's final database
+     - d924145, on the same build
+     - final database, views into handoff/release-1.3, own checks (all but the gap check and the interface check's ring_in slew pass), SIGNOFF FAIL with --record on sdc alone (listed in signoff/pending: rx_fclk1 budgets 1.4 ps off the mean at TT), 29 checks pass
+     - +2.9 (signoff)
+     -
+     - +6.9 at FF (signoff); 1,336 hold buffers
+     - 0
+     - 0 at the end of the one route
+     - 136.836 x 205.200 (frozen)
 
 Records:
 
@@ -383,13 +401,14 @@ Records:
 * `Release 1.2, the inner ECO and the release runs (r12-e, release-11, release-12) <2026-12-23-release-1.2.rst>`_
 * `ECO 1 trials on a copy of release 1.2's build (eco1-t1 to eco1-t24) <2026-12-23-eco1-trials.rst>`_
 * `ECO 1 with the RX lane resets (eco1-t27, eco1-t28) <2026-12-24-eco1-rx-resets.rst>`_
+* `V7 enclosure at the M7 strap ends and M1-M3 gaps by edge length (grid-1, grid-eco1) <2026-12-25-supply-grid-gaps.rst>`_
 
-``signoff.csv`` is written by ``signoff run --record`` (run r12-c's, on its
-final database with its views in handoff/; release-7's, release-8's and
-release-9's runs had written the file before it); the sign-off's record check
-compares later runs with it, and release-11 and release-12 matched it. Its
-rows for hatchettite_bert_eco1 were written by ``signoff run --record`` of
-the ECO configuration on eco1-t27's final database (run eco1-t28).
+``signoff.csv`` is written by ``signoff run --record``: its rows for
+hatchettite_bert by run grid-1, on its final database with its views in
+handoff/, and its rows for hatchettite_bert_eco1 by run grid-eco1, on its final
+database with its views in handoff/release-1.3. The sign-off's record check
+compares later runs with it. Before them, run r12-c's rows (which release-11 and
+release-12 matched) and eco1-t28's stood there.
 
 ``layout_place_row12.png`` is the placement density of run place-2 with the
 macros of both engines, ``layout_grt_row12.png`` the global-routed block of run

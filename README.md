@@ -19,6 +19,8 @@ is in runs/layout_final_release9.png.
 
 ## Targets and results
 
+The table holds release-12's figures. Release-12's layout breaks rule V7.M7.EN.1 at 180 V7 cuts of the supply grid,
+which sign-off's drc check did not read (see Status); the mended layout's figures, run grid-1, are in Status.
 Figures come from run release-12 (`make signoff` on a clean clone of commit f52d9e4 beside the locked limits, from
 an empty build folder, with no restart, then `signoff run --release` on the same build; run record *Release 1.2,
 the inner ECO and the release runs*), on its final database, with parasitics extracted from the detailed routes
@@ -56,24 +58,60 @@ otherwise. Release 1.1's figures (runs release-9 and release-10) are in the tabl
 
 | exit criterion | state |
 |---|---|
-| every target holds in both modes, and the outline has not changed since RTL freeze | met in release-12, the release run of release 1.2 (SIGNOFF PASS, outline as frozen), as in release-10 for release 1.1 |
+| every target holds in both modes, and the outline has not changed since RTL freeze | not met now: release-12, the release run of release 1.2, gave SIGNOFF PASS with the outline as frozen, but its layout breaks rule V7.M7.EN.1 at 180 V7 cuts (Status). The mended layout (grid-1) gives SIGNOFF PASS on a trial build, with M1 gaps listed as a miss (signoff/pending, gap-check), and has no release run |
 | the per-lane report shows every RX capture flop and every TX pin within budget at both corners | met in release-12 (`make lane-report`, SS and FF; reports in handoff/) |
-| the hand-off views are delivered and the full sign-off run passes with them | met in release-12 for release 1.2 (commit f52d9e4): the seven views that release-12 rebuilt byte for byte, every own check passing on them, and both make's `signoff run` and `signoff run --release` giving SIGNOFF PASS with rebuilt, lock and record passing |
+| the hand-off views are delivered and the full sign-off run passes with them | handoff/ now holds the views of the mended layout (grid-1, commit d924145), with which `signoff run --record` gave SIGNOFF PASS (29 checks, rebuilt 7 of 7); no release run of them was made. Release-12 had met this for release 1.2 (commit f52d9e4) on its own layout |
 
 | view | built by | kept |
 |---|---|---|
 | GDS, netlists (with and without supply pins), SPEF | `make views`, build/views | built, not committed |
-| LEF with the M7 reservation | `make views`, build/views | handoff/, release 1.2 (written by run r12-c, rebuilt byte for byte by release-12) |
-| Liberty model at SS and FF | `make views`, build/views | handoff/, release 1.2 (as above) |
-| SDC of modes func and shift | `make views`, build/views | handoff/, release 1.2 (as above) |
-| pin order, scan chain order | `make views`, build/views | handoff/, release 1.2 (as above) |
-| per-lane report at SS and FF | `make lane-report`, build/views | handoff/, from run r12-e's own checks (release-12's are the same) |
+| LEF with the M7 reservation | `make views`, build/views | handoff/, release 1.2's mended layout (written by run grid-1; the same bytes as release-12's) |
+| Liberty model at SS and FF | `make views`, build/views | handoff/, release 1.2's mended layout (written by run grid-1) |
+| SDC of modes func and shift | `make views`, build/views | handoff/, release 1.2's mended layout (written by run grid-1; reference registers differ from release-12's) |
+| pin order, scan chain order | `make views`, build/views | handoff/, release 1.2's mended layout (written by run grid-1; the same bytes as release-12's) |
+| per-lane report at SS and FF | `make lane-report`, build/views | handoff/, from run grid-1's own checks |
 | interface timing sheet | `make interface-report` | doc/interface_timing.rst, release-12's figures |
 
 ## Status
 
-**Release 1.3, ECO 1 on release 1.2, is signed off on a trial build and not yet released: no release run of it was
-made. It adds the loss summary to each engine's status word and lets each RX lane take a reset while its rx_fclk is
+**The supply grid of release 1.2's layout as released (release-12) and of release 1.3's trial (eco1-t27) breaks
+rule V7.M7.EN.1 of the design rule manual (*V7 design rules*) at 180 V7 cuts: the one-track M7 straps ended at or
+inside the outer edge of their first and last M8 straps, so the outermost cut of each column there had 0 to 4 nm of
+M7 along the strap against 11 nm. Sign-off's drc check runs the deck on 59 drawn windows of the die's 294, and its
+default draw held none of these cuts. Commit d924145 mends the grid and guards the supply vias' M3 pads; runs
+grid-1 (release 1.2's flow from an empty build folder) and grid-eco1 (ECO 1 on grid-1) rebuilt both layouts, and
+their views are now in handoff/ and handoff/release-1.3. No release run of the mended layouts was made (run record
+*V7 enclosure at the M7 strap ends and M1-M3 gaps by edge length*).**
+
+- The grid stage lengthens each M7 strap to 11 nm past its outermost V7 cuts (180 pieces) and stops on any cut
+  still short; `make flow-check` takes the pieces out again and requires the check to fail.
+- The flow's deck does not hold the manual's M1-M3 gaps at short edges (*M1-M3 design rules*: 25 nm from an edge
+  of at most 36 nm to a longer one, 31 nm between tips under 24 nm). The own check `make gap-check` measures them
+  on the whole GDS. The global-route stage now keeps signal wires 25 nm from the 34 nm ends of the supply grid's M3
+  pads (38,472 pads). On grid-1, M2 and M3 have no miss; M1 has 15,174 (grid-eco1: 15,211), every one within 30 nm
+  of a V1 cut, where the router's V1 pads on the kit cells' M1 pins leave steps and tips 18 to 30 nm from other M1.
+  They stand in signoff/pending (gap-check, eco1-gap-check); a mend needs M1 routing rules that hold the manual's
+  gaps and a new detailed route.
+- Sign-off's drc check with `--seed 2` (whose draw holds the first short cut, at (1.232, 1.300) um), `--seed 3` and
+  `--seed 4` passed on grid-1's GDS with no marker outside the kit's stock list.
+
+| figure | grid-1 (release 1.2, mended) | grid-eco1 (release 1.3, mended) |
+|---|---|---|
+| sign-off (`signoff run --record`) | SIGNOFF PASS (29 checks; lock, rebuilt 7 of 7, drc, lvs among them; record written); clock-pin slew 56.7 ps at TT against 60 | SIGNOFF FAIL on sdc alone, which signoff/pending lists (hatchettite_bert_eco1:sdc): the rx_fclk1 budgets count from the register that the ECO's constraints name from release-12's layout, 1.4 ps off the mean clock arrival at TT; 29 checks pass (rebuilt, frozen, crossings, drc, lvs, slack, clocks 56.7 ps at TT, goals: cells_moved 0, cells_added 436, nets_rerouted 943, cell area 7,080.4 um2) |
+| own checks | all pass but gap-check (M1, listed) | all pass but gap-check (M1, listed) and the interface check (ring_in slew 61.4 to 61.5 ps at SS, 29.0 to 29.7 ps at FF, listed) |
+| setup / hold | setup +3.0 ps at SS (TX), hold +8.4 ps at FF | setup +2.9 ps at SS (TX), hold +6.9 ps at FF |
+| detailed routing | no violation after seven iterations (15,452 after the first) | no violation at the end of the one route |
+| TX setup at SS (lane report) | +3.1 / +3.0 ps after the route-stage ECO (55 cells to SLVT) | +3.1 / +2.9 ps |
+| clk_core insertion and skew at SS | 220.7 to 308.4 ps, skew 55.0 ps; SRAM clock pins 59.0 ps | 221.7 to 308.2 ps, skew 53.6 ps; SRAM clock pins 59.0 ps |
+| worst clk_core path inside the block at SS | +58.3 ps | +56.0 ps |
+| hold buffers | 1,328 | 1,336 |
+| SLVT share, cell area | 13.58%, 7,047.8 um2, 49.11% | 13.71%, 7,080.4 um2, 49.23% |
+| Liberty model against the flat timing | within 4.5 ps at SS and FF | within 4.5 ps |
+| power, IR drop | 176.98 mW, 1.64% (10.3 mV) | 177.04 mW, 1.64% |
+
+**Release 1.3, ECO 1 on release 1.2, is not released: no release run of it was made. Its trial on release-12's
+layout (eco1-t28) gave SIGNOFF PASS; on the mended layout (grid-eco1) sign-off's sdc check fails by 1.4 ps, listed
+in signoff/pending, and so do the interface check's ring_in slew and the gap check's M1 gaps. It adds the loss summary to each engine's status word and lets each RX lane take a reset while its rx_fclk is
 still. Release 1.2 stays the released design, and the figures under Targets and results are still release-12's
 (commit f52d9e4).**
 
@@ -106,7 +144,7 @@ Each miss stands in signoff/pending (rows eco1-sdc-views, eco1-lef-bytes) with i
 own check judges those two, so they do not fail `make signoff`. runs/signoff.csv holds eco1-t28's record of the ECO
 configuration; no release run of release 1.3 was made.
 
-**Release 1.2 is commit f52d9e4, built and judged by run release-12**: `make signoff` on a clean clone of f52d9e4
+**Release 1.2 is commit f52d9e4, built and judged by run release-12** (its layout breaks V7.M7.EN.1, as above): `make signoff` on a clean clone of f52d9e4
 beside the lock (the limits file identical to the lock), from an empty build folder, 8 threads, no restart and no
 local change, ended with status 0. All twelve own checks passed, and its `signoff run` gave **SIGNOFF PASS** (30
 checks; lock, rebuilt 7 of 7 and record 20 of 20 among them; not applicable: frozen, antenna, levels, faults).
@@ -150,19 +188,29 @@ clock trees, the route-stage TX ECO and the final hold ECO, the hand-off views (
 the interface timing sheet (*Hatchettite-BERT interface timing*), the Liberty model's agreement with the flat timing
 (release-9), and the project's own checks (scan shift simulation, four-state simulation, per-lane report, clock
 figures, scan port hold, utilization and outline, SLVT share, LEF check, Liberty model check, hold-buffer count,
-worst path inside the block), each seen to fail on a bad input.
+worst path inside the block, V7 enclosure of the supply grid, M1-M3 gaps by edge length), each seen to fail on a bad
+input.
 
 The interface also states the ring output during a ring reset (reset table), the invert setting that sends the
 ITU-T O.150 signal of each sequence (*Hatchettite-BERT architecture*, polynomial table), the clk_core edge from
 which the busy timer counts (*Ring accesses*) and the word that a plain status read returns (*Loss summary and
 read-and-clear*); these describe what every release does.
 
-Open: nothing of release 1.2's sign-off is open, except that release 1.2 needs rx_fclkN to run during every reset of
-the core and of its lane (stated in the interface and the integration notes). Of release 1.3: the release runs (two
-clean `make signoff`, `--record`, handoff, `--release`), the shift SDC view's clk_core reference register, and the
-LEF's and SDC views' comment line. The weaknesses below stand.
+Open: release 1.2's layout as released (release-12) breaks V7.M7.EN.1; the mended layout (grid-1) has no release run
+(two clean `make signoff`, `--record`, handoff, `--release`), and its M1 gaps at the router's V1 pads miss the design
+rule manual's table (signoff/pending, gap-check: 15,174). Release 1.2 needs rx_fclkN to run during every reset of the
+core and of its lane (stated in the interface and the integration notes). The interface timing sheet and the
+integration notes still carry release-12's figures. Of release 1.3: the release runs; its M1 gaps (eco1-gap-check:
+15,211); the ring_in slew of the interface check (eco1-eco1-interface-check); the SDC views' reference registers,
+which the ECO's constraints name from release-12's layout, and the LEF's and SDC views' comment line. The weaknesses
+below stand.
 
 Weaknesses of the bench, the checks and the flow:
+- Sign-off's drc check reads 59 of the die's 294 windows. Besides the default draw, only the draws of seeds 2, 3
+  and 4 were run on grid-1's GDS, so about half of the die has not been read by the kit's deck. The own checks
+  cover two rules on the whole die: the V7 enclosure of the supply grid (grid stage) and the M1-M3 gaps by edge
+  length (`make gap-check`). The same edge-length gaps of LISD and LIG, which lie inside the kit's cells, are not
+  measured.
 - The lane-clock parts of the resets run require the first segment at rx_fclk edge 3, the edge a zero-delay
   simulation gives; edge 4, which the interface allows when the ready synchronizer resolves late, would fail them.
   rx_core_reset_short sees a segment wrongly taken during the table initialization only through a loss alarm, up to
@@ -224,7 +272,7 @@ Verilog 13, Python 3.11, rumur for `make model`, and ImageMagick's `convert` for
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: `make ci-function` and `make ci-flow` side by side |
-| `make ci` | lock, model tests, golden-vector check, four-state simulation, unit tests, signoff's design, bench, coverage and mutants, and beside them the flow through detailed placement with its flow and floorplan checks and `signoff run --early` on the placed database |
+| `make ci` | lock, model tests, golden-vector check, the gap check's cases, four-state simulation, unit tests, signoff's design, bench, coverage and mutants, and beside them the flow through detailed placement with its flow and floorplan checks, the V7 enclosure check on bad grids, and `signoff run --early` on the placed database |
 | `make signoff` | the whole flow to GDS (`make finish`), the hand-off views (`make views`), every own check on the final database, and `signoff run` in both modes; then the same for ECO 1 (`make eco1-signoff`); an own check that fails must stand in signoff/pending |
 | `make eco1-src`, `make eco1-synth` | release 1.2's sources with the patches of eco/ applied in build/eco1/src, and their synthesis by the project's script (the ECO's netlist) |
 | `make eco1`, `make eco1-views`, `make eco1-own-checks`, `make eco1-signoff`, `make eco1-handoff` | ECO 1 on release 1.2's final database (flow variant eco1), its views in build/eco1/views, the own checks on it, `signoff run` of signoff/hatchettite_bert_eco1.toml, and its views into handoff/release-1.3 |
@@ -242,6 +290,7 @@ Verilog 13, Python 3.11, rumur for `make model`, and ImageMagick's `convert` for
 | `make interface-report` | the figures of the interface timing sheet at SS and FF in both modes |
 | `make sram-clk-guides` | the global-route stage's first route on a copy of the clock-tree database (`SRAM_GUIDES_ODB`), with the route guides of each SRAM clock net against the distance between its pins; a report with no bound |
 | `make sram-clk-route-check` | the global-route stage's own check of the SRAM clock routes, run by the stage on a copy of the clock-tree database (`SRAM_GUIDES_ODB`) and ended after the first route; fails where the stage would |
+| `make gap-check`, `make gap-cases` | every facing pair of edges of M1, M2 and M3 on the whole final GDS held to the design rule manual's gaps by edge length (*M1-M3 design rules*, S.1 to S.5), one of the own checks; and the check on small drawn layouts, one gap under each rule, a good layout and a broken file, part of CI |
 | `make hold-buffer-check` | counts the hold buffers (instances named hold<N>, which every hold repair of the flow inserts) against 2,270; one of the own checks |
 | `make hold-census` | the hold buffers by endpoint class and by stage, and the hold check at the endpoints they serve, at FF on `REPORT_ODB`; a report with no bound |
 | `make layout-picture` | the picture of the final routed layout at the top of this file |
