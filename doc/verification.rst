@@ -408,11 +408,20 @@ there must stand in ``signoff/pending`` under its own name.
    * - M7 obstructions of the hand-off LEF (``make lef-check``)
      - size and pins match the database, every reserved M7 track is free of
        obstruction across the block, and every other M7 track is obstructed
+   * - gaps by edge length (``make gap-check``)
+     - on the whole final GDS, every facing pair of edges of M1, M2 and M3 is
+       at least the gap that the ASAP7 design rule manual's M1-M3 table sets
+       for their lengths (S.1 to S.5: 18, 25, 27, 31 and 31 nm); seen to fail
+       on small drawn layouts, one gap under each rule (``make gap-cases``,
+       in CI)
 
 The flow adds its own checks before global placement in CI: no unconstrained
 endpoint, no constraint that matches nothing, no illegal macro and no
 unconnected supply, and a script that holds the placed design to the
-floorplan and scan targets.
+floorplan and scan targets. The grid stage stops on any V7 cut of the supply
+grid with less than 11 nm of M7 along its strap, and ``make flow-check``
+requires that check to fail on the grid with the strap pieces that hold the
+enclosure removed.
 
 
 Estimates

@@ -9,9 +9,9 @@
 -set rx_outside(0) [at_mean_arrival rx_fclk0]
 -set rx_outside(1) [at_mean_arrival rx_fclk1]
 +
-+# ECO 1 keeps the references of release-12's layout where it can: the registers
-+# nearest the mean clock arrival there (release 1.2 rebuilt with the mended supply
-+# grid picks others). The ECO's new clk_core flops and rerouted leaves move the mean by
++# ECO 1 keeps release 1.2's references where it can: the registers nearest the
++# mean clock arrival in release 1.2's final layout (run grid-1), so that release 1.3's
++# views name the same pins. The ECO's new clk_core flops and rerouted leaves move the mean by
 +# a fraction of a picosecond, and at_mean_arrival would pick other registers.
 +# Where at_mean_arrival gives no reference pin (before the tree), neither does this.
 +proc at_release_register {clock pin_name} {
@@ -39,9 +39,9 @@
 +} else {
 +    set core_outside [at_release_register clk_core {u_rx_lane0.u_fifo.read_data[18]$_DFF_P_/CLK}]
 +}
-+set ring_outside [at_release_register ring_clk {u_ring_node.in_data_q[7]$_DFF_P_/CLK}]
-+set rx_outside(0) [at_release_register rx_fclk0 {u_rx_lane0.u_fifo.entry_q[2][11]$_DFFE_PP_/CLK}]
-+set rx_outside(1) [at_release_register rx_fclk1 {u_rx_lane1.u_fifo.entry_q[3][65]$_DFFE_PP_/CLK}]
++set ring_outside [at_release_register ring_clk {u_ring_node.out_valid$_SDFF_PN0_/CLK}]
++set rx_outside(0) [at_release_register rx_fclk0 {u_rx_lane0.u_fifo.entry_q[3][30]$_DFFE_PP_/CLK}]
++set rx_outside(1) [at_release_register rx_fclk1 {u_rx_lane1.u_fifo.entry_q[7][47]$_DFFE_PP_/CLK}]
  
  # shift mode gives every port 30% of its 10 ns period
  set shift_budget 3000

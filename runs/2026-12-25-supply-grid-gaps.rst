@@ -1,5 +1,5 @@
-V7 enclosure at the M7 strap ends and M1-M3 gaps by edge length (grid-1, grid-eco1)
-===================================================================================
+V7 enclosure at the M7 strap ends and M1-M3 gaps by edge length (grid-1, grid-eco1, grid-eco1b)
+===============================================================================================
 
 Release 1.2's layout (release-12) and release 1.3's (eco1-t27) break rule V7.M7.EN.1
 of the ASAP7 design rule manual (*V7 design rules*: 11 nm of M7 round a V7 cut on at
@@ -155,11 +155,40 @@ failed on sdc alone.
      - fails: ring_in slew 61.4 to 61.5 ps at SS, 29.0 to 29.7 ps at FF; every
        other figure passes
 
-The three misses of grid-eco1 that the trial on release-12's layout did not have
-(sdc, the ring_in slew, the SDC views' references) all follow from release 1.2's
-new layout: the ECO's constraints name release-12's reference registers, and its
-routes were made again on the new layout. They stand in signoff/pending
-(hatchettite_bert_eco1:sdc, eco1-eco1-interface-check, eco1-sdc-views).
+grid-eco1 had three misses that the trial on release-12's layout did not have: the
+sdc check, the ring_in slew, and SDC views whose ring and RX references differ from
+release 1.2's. The first and the third follow from the ECO's constraints, which
+named release-12's reference registers; the ring_in slew comes with the ECO routed
+again on the new layout, and its cause was not examined (signoff/pending,
+eco1-eco1-interface-check).
+
+The ECO's database does not read those constraints: its stages load release 1.2's
+final SDC (``6_eco1_start.sdc``), and ``make eco1`` found grid-eco1's database up to date once the patch
+named grid-1's registers (u_ring_node.out_valid, u_rx_lane0.u_fifo.entry_q[3][30],
+u_rx_lane1.u_fifo.entry_q[7][47]; read_data[18] for func clk_core, as before). Run
+grid-eco1b wrote the views of the same database again from the patched constraints
+(``make eco1-own-checks``, ``make eco1-handoff``) and ran ``signoff run
+signoff/hatchettite_bert_eco1.toml -j 12 --record``; a first start of that run
+stopped on the pending row of the sdc miss, which nothing failed under any more,
+and the row was removed before the run was started again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - grid-eco1b
+   * - sign-off
+     - SIGNOFF PASS, 30 checks (rebuilt 7 of 7, frozen, crossings, sdc 25 of 25
+       items, drc, lvs, bench, coverage, mutants, gatesim; record written);
+       setup +2.9 ps at SS, hold +6.9 ps at FF, clock-pin slew 56.7 ps at TT,
+       177.04 mW, IR 1.64%; goals cells_moved 0, cells_added 436, nets_rerouted
+       943, cell area 7,080.4 um2
+   * - SDC views against grid-1's
+     - the first line and the u_sync_write_reset crossings in both modes; in mode
+       shift the clk_core reference, u_tx_lane1.pin_data[68] for pin_channel[5]
+   * - own checks
+     - all pass but the gap check (15,211 M1 gaps) and the interface check
+       (ring_in slew, as grid-eco1); Liberty model within 4.5 ps of the flat timing
 
 ``runs/layout_final_grid1.png`` is grid-1's final routed database, drawn by ``make
 layout-picture``; at this scale it looks as release-12's.

@@ -369,7 +369,16 @@ one corner a session. Area is the core.
      - 136.836 x 205.200 (frozen)
    * - grid-eco1, ECO 1 on grid-1's final database
      - d924145, on the same build
-     - final database, views into handoff/release-1.3, own checks (all but the gap check and the interface check's ring_in slew pass), SIGNOFF FAIL with --record on sdc alone (listed in signoff/pending: rx_fclk1 budgets 1.4 ps off the mean at TT), 29 checks pass
+     - final database, views into handoff/release-1.3, own checks (all but the gap check and the interface check's ring_in slew pass), SIGNOFF FAIL with --record on sdc alone (rx_fclk1 budgets 1.4 ps off the mean at TT; listed in signoff/pending until grid-eco1b), 29 checks pass
+     - +2.9 (signoff)
+     -
+     - +6.9 at FF (signoff); 1,336 hold buffers
+     - 0
+     - 0 at the end of the one route
+     - 136.836 x 205.200 (frozen)
+   * - grid-eco1b, grid-eco1's database with its views written again from constraints naming grid-1's reference registers
+     - this commit's eco/constraints.patch, on the same build
+     - views into handoff/release-1.3, own checks (all but the gap check and the interface check's ring_in slew pass), SIGNOFF PASS of the ECO configuration with --record (30 checks)
      - +2.9 (signoff)
      -
      - +6.9 at FF (signoff); 1,336 hold buffers
@@ -401,11 +410,11 @@ Records:
 * `Release 1.2, the inner ECO and the release runs (r12-e, release-11, release-12) <2026-12-23-release-1.2.rst>`_
 * `ECO 1 trials on a copy of release 1.2's build (eco1-t1 to eco1-t24) <2026-12-23-eco1-trials.rst>`_
 * `ECO 1 with the RX lane resets (eco1-t27, eco1-t28) <2026-12-24-eco1-rx-resets.rst>`_
-* `V7 enclosure at the M7 strap ends and M1-M3 gaps by edge length (grid-1, grid-eco1) <2026-12-25-supply-grid-gaps.rst>`_
+* `V7 enclosure at the M7 strap ends and M1-M3 gaps by edge length (grid-1, grid-eco1, grid-eco1b) <2026-12-25-supply-grid-gaps.rst>`_
 
 ``signoff.csv`` is written by ``signoff run --record``: its rows for
 hatchettite_bert by run grid-1, on its final database with its views in
-handoff/, and its rows for hatchettite_bert_eco1 by run grid-eco1, on its final
+handoff/, and its rows for hatchettite_bert_eco1 by run grid-eco1b, on grid-eco1's final
 database with its views in handoff/release-1.3. The sign-off's record check
 compares later runs with it. Before them, run r12-c's rows (which release-11 and
 release-12 matched) and eco1-t28's stood there.

@@ -80,7 +80,8 @@ inside the outer edge of their first and last M8 straps, so the outermost cut of
 M7 along the strap against 11 nm. Sign-off's drc check runs the deck on 59 drawn windows of the die's 294, and its
 default draw held none of these cuts. Commit d924145 mends the grid and guards the supply vias' M3 pads; runs
 grid-1 (release 1.2's flow from an empty build folder) and grid-eco1 (ECO 1 on grid-1) rebuilt both layouts, and
-their views are now in handoff/ and handoff/release-1.3. No release run of the mended layouts was made (run record
+their views are now in handoff/ and handoff/release-1.3 (release 1.3's from run grid-eco1b, once the ECO's constraints
+named grid-1's reference registers). No release run of the mended layouts was made (run record
 *V7 enclosure at the M7 strap ends and M1-M3 gaps by edge length*).**
 
 - The grid stage lengthens each M7 strap to 11 nm past its outermost V7 cuts (180 pieces) and stops on any cut
@@ -95,9 +96,9 @@ their views are now in handoff/ and handoff/release-1.3. No release run of the m
 - Sign-off's drc check with `--seed 2` (whose draw holds the first short cut, at (1.232, 1.300) um), `--seed 3` and
   `--seed 4` passed on grid-1's GDS with no marker outside the kit's stock list.
 
-| figure | grid-1 (release 1.2, mended) | grid-eco1 (release 1.3, mended) |
+| figure | grid-1 (release 1.2, mended) | grid-eco1 and grid-eco1b (release 1.3, mended) |
 |---|---|---|
-| sign-off (`signoff run --record`) | SIGNOFF PASS (29 checks; lock, rebuilt 7 of 7, drc, lvs among them; record written); clock-pin slew 56.7 ps at TT against 60 | SIGNOFF FAIL on sdc alone, which signoff/pending lists (hatchettite_bert_eco1:sdc): the rx_fclk1 budgets count from the register that the ECO's constraints name from release-12's layout, 1.4 ps off the mean clock arrival at TT; 29 checks pass (rebuilt, frozen, crossings, drc, lvs, slack, clocks 56.7 ps at TT, goals: cells_moved 0, cells_added 436, nets_rerouted 943, cell area 7,080.4 um2) |
+| sign-off (`signoff run --record`) | SIGNOFF PASS (29 checks; lock, rebuilt 7 of 7, drc, lvs among them; record written); clock-pin slew 56.7 ps at TT against 60 | grid-eco1 (views from constraints naming release-12's registers): SIGNOFF FAIL on sdc alone, 1.4 ps off the mean clock arrival at TT on rx_fclk1. grid-eco1b (grid-1's registers named, same database): SIGNOFF PASS (30 checks; rebuilt 7 of 7, frozen, crossings, sdc, drc, lvs among them; record written); clock-pin slew 56.7 ps at TT; goals: cells_moved 0, cells_added 436 of 820, nets_rerouted 943 of 1,440, cell area 7,080.4 um2 |
 | own checks | all pass but gap-check (M1, listed) | all pass but gap-check (M1, listed) and the interface check (ring_in slew 61.4 to 61.5 ps at SS, 29.0 to 29.7 ps at FF, listed) |
 | setup / hold | setup +3.0 ps at SS (TX), hold +8.4 ps at FF | setup +2.9 ps at SS (TX), hold +6.9 ps at FF |
 | detailed routing | no violation after seven iterations (15,452 after the first) | no violation at the end of the one route |
@@ -110,8 +111,9 @@ their views are now in handoff/ and handoff/release-1.3. No release run of the m
 | power, IR drop | 176.98 mW, 1.64% (10.3 mV) | 177.04 mW, 1.64% |
 
 **Release 1.3, ECO 1 on release 1.2, is not released: no release run of it was made. Its trial on release-12's
-layout (eco1-t28) gave SIGNOFF PASS; on the mended layout (grid-eco1) sign-off's sdc check fails by 1.4 ps, listed
-in signoff/pending, and so do the interface check's ring_in slew and the gap check's M1 gaps. It adds the loss summary to each engine's status word and lets each RX lane take a reset while its rx_fclk is
+layout (eco1-t28) gave SIGNOFF PASS. On the mended layout, grid-eco1's sign-off failed on sdc by 1.4 ps while the
+ECO's constraints named release-12's reference registers; with grid-1's named (grid-eco1b, same database) it gave SIGNOFF PASS.
+The interface check's ring_in slew and the gap check's M1 gaps stand in signoff/pending. It adds the loss summary to each engine's status word and lets each RX lane take a reset while its rx_fclk is
 still. Release 1.2 stays the released design, and the figures under Targets and results are still release-12's
 (commit f52d9e4).**
 
@@ -140,9 +142,11 @@ and gave **SIGNOFF PASS** of the ECO configuration (run record *ECO 1 with the R
 | 4: LEF, SDC and Liberty views | in handoff/release-1.3; the LEF and SDC views differ from release 1.2's in their comment line, and the shift view names another clk_core reference register (pin_data[56]) | the same, with pin_data[49] |
 | 5: the patched bench's named tests and mutants | pass: bench 12 runs, coverage lines 98.4% and branches 96.9%, mutants, gatesim (eco1-t28's sign-off run and CI) | pass |
 
-Each miss stands in signoff/pending (rows eco1-sdc-views, eco1-lef-bytes) with its cause. Neither sign-off nor an
-own check judges those two, so they do not fail `make signoff`. runs/signoff.csv holds eco1-t28's record of the ECO
-configuration; no release run of release 1.3 was made.
+The table is eco1-t28's, on release-12's layout. Each miss stands in signoff/pending (rows eco1-sdc-views,
+eco1-lef-bytes) with its cause. Neither sign-off nor an own check judges those two, so they do not fail `make
+signoff`. On the mended layout (grid-eco1, grid-eco1b; Status above) target 3 misses on the ring_in slew
+(eco1-eco1-interface-check) and the gap check on M1 (eco1-gap-check). runs/signoff.csv holds grid-eco1b's record of
+the ECO configuration; no release run of release 1.3 was made.
 
 **Release 1.2 is commit f52d9e4, built and judged by run release-12** (its layout breaks V7.M7.EN.1, as above): `make signoff` on a clean clone of f52d9e4
 beside the lock (the limits file identical to the lock), from an empty build folder, 8 threads, no restart and no
@@ -201,8 +205,8 @@ Open: release 1.2's layout as released (release-12) breaks V7.M7.EN.1; the mende
 rule manual's table (signoff/pending, gap-check: 15,174). Release 1.2 needs rx_fclkN to run during every reset of the
 core and of its lane (stated in the interface and the integration notes). The interface timing sheet and the
 integration notes still carry release-12's figures. Of release 1.3: the release runs; its M1 gaps (eco1-gap-check:
-15,211); the ring_in slew of the interface check (eco1-eco1-interface-check); the SDC views' reference registers,
-which the ECO's constraints name from release-12's layout, and the LEF's and SDC views' comment line. The weaknesses
+15,211); the ring_in slew of the interface check (eco1-eco1-interface-check); the shift SDC view's clk_core reference
+register, and the LEF's and SDC views' comment line. The weaknesses
 below stand.
 
 Weaknesses of the bench, the checks and the flow:
