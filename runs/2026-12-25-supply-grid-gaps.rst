@@ -5,7 +5,7 @@ Release 1.2's layout (release-12) and release 1.3's (eco1-t27) break rule V7.M7.
 of the ASAP7 design rule manual (*V7 design rules*: 11 nm of M7 round a V7 cut on at
 least two opposite sides) at the ends of the M7 supply straps. Sign-off's drc check
 passed both, because on a die of 294 windows of 10 um it runs the deck on 59 drawn
-windows, and no window of its default draw held a short cut.
+windows, and its default draw reported no short cut.
 
 The M7 supply straps
 --------------------

@@ -78,7 +78,7 @@ otherwise. Release 1.1's figures (runs release-9 and release-10) are in the tabl
 rule V7.M7.EN.1 of the design rule manual (*V7 design rules*) at 180 V7 cuts: the one-track M7 straps ended at or
 inside the outer edge of their first and last M8 straps, so the outermost cut of each column there had 0 to 4 nm of
 M7 along the strap against 11 nm. Sign-off's drc check runs the deck on 59 drawn windows of the die's 294, and its
-default draw held none of these cuts. Commit d924145 mends the grid and guards the supply vias' M3 pads; runs
+default draw reported none of these cuts. Commit d924145 mends the grid and guards the supply vias' M3 pads; runs
 grid-1 (release 1.2's flow from an empty build folder) and grid-eco1 (ECO 1 on grid-1) rebuilt both layouts, and
 their views are now in handoff/ and handoff/release-1.3 (release 1.3's from run grid-eco1b, once the ECO's constraints
 named grid-1's reference registers). No release run of the mended layouts was made (run record
@@ -300,7 +300,7 @@ Verilog 13, Python 3.11, rumur for `make model`, and ImageMagick's `convert` for
 | `make layout-picture` | the picture of the final routed layout at the top of this file |
 
 A CI run takes 12 to 29 minutes on a clean clone with an empty HOME, most of it the flow (global placement alone 6
-minutes at 8 threads, beside the function checks): 28.3 minutes at 0a595b2 with a slower machine otherwise idle; 27.8 minutes at 4ffe861, on a slower machine beside release 1.2's
+minutes at 8 threads, beside the function checks): 15.7 minutes at 3857967 on a new machine otherwise idle; 18.4 minutes at 1341135 beside release 1.3's views and own checks; 28.3 minutes at 0a595b2 with a slower machine otherwise idle; 27.8 minutes at 4ffe861, on a slower machine beside release 1.2's
 final stage and an ECO run; 13.2 minutes at 61a7c41 with the machine otherwise idle; 13.0 minutes at 1c1b0bf, beside an ECO's detailed routing; 14.4 minutes at 6120b95 with the machine otherwise idle; 13.3 minutes at 0ba690b, which adds the ECO configuration's function checks, beside an ECO trial's detailed routing; 12.1 minutes at a6f75dc with the machine otherwise idle; 13.9 minutes at 9367ce2, beside release-12's detailed routing; 12.3 minutes at 401f41b and 12.7 at 0b45df0, beside other runs of
 the flow on a faster machine; 17.4 minutes at eccb177 with the machine otherwise idle; 20.9
 minutes at ab83a41 (whose change CI does not reach, as it
